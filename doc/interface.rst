@@ -1,0 +1,395 @@
+Cobh-DTE interface
+==================
+
+Cobh-DTE observes the loads and stores that the eight cores of a cluster retire, and sends a compressed record of their data values over a 128-bit trace port. This document states what is seen at the block's ports and registers. It is complete enough to build a decoder and a testbench from, and it is the reference for both.
+
+Clocks
+------
+
+All functional logic runs on ``core_clk`` and on two clocks divided from it inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - logic
+   * - ``core_clk``
+     - port
+     - 1111 ps (900 MHz)
+     - retirement ports, lanes, dictionary macros
+   * - ``half_clk``
+     - divide-by-2 of ``core_clk``
+     - 2222 ps
+     - trace port, arbiter, trace FIFO
+   * - ``quarter_clk``
+     - divide-by-4 of ``core_clk``
+     - 4444 ps
+     - AHB-Lite slave, registers, timestamp
+   * - ``scan_clk``
+     - port
+     - 10 ns
+     - scan shift only (``scan_mode`` = 1)
+
+A two-bit phase counter on ``core_clk`` selects the divided edges. Every ``quarter_clk`` rising edge is a ``half_clk`` rising edge, and every ``half_clk`` rising edge is a ``core_clk`` rising edge. Both divided clocks are high for one ``core_clk`` phase after their rising edge and low for the rest of their period.
+
+``div_sync`` aligns the phase counter with the cluster's dividers. When ``div_sync`` is high at a ``core_clk`` edge *k*, edge *k* is taken as an edge at which the cluster's divide-by-4 wraps, so edge *k* + 4 and every fourth edge after it is a ``quarter_clk`` edge, and every second edge from *k* + 2 on is a ``half_clk`` edge. When the counter already agrees, ``div_sync`` changes nothing. A ``div_sync`` that disagrees shortens one divided period, so it is allowed only while ``trace_rst_n`` and ``dbg_rst_n`` are both low.
+
+Resets
+------
+
+Each domain has its own active-low reset. Each is asynchronous at the pin and released through a two-stage synchronizer on its own clock. ``core_clk`` must toggle during every reset, because the divided clocks are derived from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+     - clears
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 8 ``core_clk`` cycles
+     - all eight lanes: port and skid registers, dictionary state, record queues, packers, access numbers, counters
+   * - ``trace_rst_n``
+     - ``half_clk``
+     - 8 ``core_clk`` cycles
+     - arbiter, trace FIFO, trace port registers, sync word interval count
+   * - ``dbg_rst_n``
+     - ``quarter_clk``
+     - 16 ``core_clk`` cycles
+     - AHB-Lite slave, all registers, timestamp
+
+Each minimum covers two edges of the domain's clock for the synchronizer, one edge for the synchronous reset, and the one-``half_clk``-cycle grant and restart handshakes between lanes and the output stage. The resets may be asserted in any order and together.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* While the lanes are in reset, accesses at the retirement ports are ignored and not counted.
+* While the output stage is in reset, ``trace_valid`` is low.
+* While the AHB-Lite slave is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``ahb_hrdata`` is zero and every transfer is ignored.
+
+A reset of one domain alone does the following to the other two.
+
+* ``core_rst_n`` alone: every lane loses the words and records it holds. The arbiter grants no lane while the lanes are in reset. Words already in the trace FIFO are sent. Registers and the timestamp are kept. When the reset ends, each lane whose tracing is enabled restarts (record 6) before its first record.
+* ``trace_rst_n`` alone: the words in the FIFO and the trace port registers are lost. The lanes keep their tables and stall, since no word is granted; their skids absorb and then drop as in any output stall. When the reset ends and tracing is enabled, the output stage sends a sync word first, and every lane restarts.
+* ``dbg_rst_n`` alone: all registers return to their reset values, so tracing is disabled. The lanes finish the records they hold and close their open words, which are then sent. The timestamp restarts from zero.
+
+Release timing
+~~~~~~~~~~~~~~
+
+The release of each reset is exact, so that a test can present a transfer in the first cycle after it. Let *k* be the first rising edge of the domain's clock at which the reset pin is sampled high.
+
+* Lanes: the retirement ports accept accesses from ``core_clk`` edge *k* + 2 on. An access presented at edge *k* + 2 is the lane's access number 0.
+* Output stage: the arbiter may grant from ``half_clk`` edge *k* + 2 on.
+* AHB-Lite: an address phase sampled at ``quarter_clk`` edge *k* + 2 is accepted.
+
+Retirement ports
+----------------
+
+Each core N (0 to 7) has one retirement port on ``core_clk``. There is no ready signal. An access is sampled at every ``core_clk`` rising edge at which ``retN_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``retN_valid``
+     - 1
+     - an access is retired in this cycle
+   * - ``retN_type``
+     - 1
+     - 0 load, 1 store
+   * - ``retN_size``
+     - 2
+     - 0 byte, 1 halfword, 2 word, 3 doubleword
+   * - ``retN_pc``
+     - 12
+     - low bits of the instruction's PC
+   * - ``retN_addr``
+     - 32
+     - byte address of the access
+   * - ``retN_data``
+     - 64
+     - loaded or stored data, right-aligned; bits above the size are ignored
+
+Every valid access that a lane accepts is given an access number. It counts from 0 after ``core_rst_n`` ends, by one for each accepted access whether traced, filtered, dropped or seen while tracing is disabled, and wraps at 2\ :sup:`48`. A decoder obtains the PC and size of each access from the cluster's instruction trace, which numbers loads and stores in the same way, and pairs the two streams by this number.
+
+Tracing an access
+-----------------
+
+An accepted access is traced when all of these hold: ``TRACE_ENABLE`` and the core's bit in ``CORE_ENABLE`` are set, the type is enabled by ``TRACE_LOADS`` or ``TRACE_STORES``, and the address passes the range filters. When neither range is enabled, every address passes. Otherwise an address passes when it lies within an enabled range, ``BASE`` <= address <= ``LIMIT``, unsigned and inclusive. An accepted access that is not traced while the lane's tracing is enabled is filtered and counted in the filter count. While the lane's tracing is disabled, accesses are neither traced nor counted.
+
+The value of a traced access is its data masked to its size, with the bits above the size set to zero.
+
+A register write reaches the lanes at most two ``core_clk`` cycles after the ``quarter_clk`` edge that ends its data phase. Accesses accepted within those two cycles may be judged by either setting.
+
+Dictionary
+----------
+
+Each lane holds a two-way dictionary of 128 sets. The set of an access is
+
+.. code-block:: text
+
+   index[6:0] = pc[6:0] ^ {size[1:0], pc[11:7]}
+
+Each set holds two 64-bit values (way 0, way 1), a valid bit and an MRU bit. A set whose valid bit is clear reads as zero in both ways. A traced access is looked up in its set:
+
+* a hit in way 0 when way 0 equals the value, else a hit in way 1 when way 1 equals it;
+* on a hit, the MRU bit is set to the hit way, and nothing is written;
+* on a miss, the victim is the way that is not MRU. The value is written into the victim and the MRU bit is set to the victim. When the set's valid bit was clear, the other way is written with zero and the valid bit is set.
+
+Accesses are looked up strictly in their order at the retirement port: each one sees the updates of all traced accesses before it, including one in the previous cycle to the same set. A restart clears every valid and MRU bit of the lane, between the last access before it and the first access after it.
+
+Trace format
+------------
+
+Records
+~~~~~~~
+
+Records are strings of 4-bit nibbles. A multi-nibble field is sent least significant nibble first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - record
+     - nibbles
+     - contents after the code
+   * - 0
+     - padding to the end of the word
+     - 1
+     - none
+   * - 1
+     - hit in way 0
+     - 1
+     - none
+   * - 2
+     - hit in way 1
+     - 1
+     - none
+   * - 3
+     - miss
+     - 3 + 2 x *n*
+     - byte mask (8 bits), then the *n* non-zero bytes of value XOR way 0, lowest byte first
+   * - 4
+     - dropped accesses
+     - 5
+     - count (16 bits, 1 to 65535)
+   * - 5
+     - filtered accesses
+     - 5
+     - count (16 bits, 1 to 65535)
+   * - 6
+     - restart
+     - 13
+     - access number (48 bits)
+
+Bit *i* of the miss's byte mask is set when byte *i* of value XOR way 0 is non-zero. Way 0 is read before the miss's own update. A miss always has at least one mask bit set.
+
+A drop or filter record stands for the given number of accesses that came after the previous hit, miss or restart record of the lane and before the next hit or miss. Where both are present, the drop record comes first. Their order among those accesses is not recorded.
+
+A restart record tells a decoder to clear its copy of the lane's table. Its access number is the number of the first access that is accounted for after it, as a hit, a miss, or one of the accesses of a drop or filter record. Records of accesses before that number never follow the restart. A restart record is never followed by a drop or filter record that counts accesses from before it. Two restart records may follow each other, for example when a sync word and an enable coincide.
+
+Counts are exact. A count is emitted before it passes 65535. When a further access would make a count pass 65535 before it can be emitted, the lane discards its pending counts and restarts instead, and the accesses up to the restart are accounted for by the restart's access number alone.
+
+Words
+~~~~~
+
+The trace port carries 128-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 127:124
+     - bits 123:0
+   * - lane word
+     - {0, core number}
+     - 31 nibbles of records; nibble *j* is bits 4 *j* + 3 to 4 *j*
+   * - sync word
+     - 8
+     - bits 63:0 the timestamp, bits 123:64 zero
+
+A lane word holds one or more whole records from nibble 0 upward; no record spans two words. Nibbles after the last record are zero (padding). Lane words of one core arrive in the order of their records. Words of different cores are interleaved in any order.
+
+A lane closes its open word when the next record does not fit, when the word has held records for 32 ``core_clk`` cycles, or when the lane's tracing is disabled and every record of its earlier accesses is in the word.
+
+Sync words and restarts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The output stage inserts a sync word when ``TRACE_ENABLE`` rises, after ``trace_rst_n`` ends while ``TRACE_ENABLE`` is set, and, while ``TRACE_ENABLE`` is set and ``SYNC_INTERVAL`` is not zero, after every ``SYNC_INTERVAL`` lane words. Its timestamp is the ``quarter_clk`` count at the time the word is made. Each sync word makes every lane with tracing enabled restart.
+
+A lane restarts when ``core_rst_n`` ends, when its tracing becomes enabled, when a sync word is inserted, and when a count overflows. A decoder can start at any restart record of a lane. A decoder that starts at a sync word ignores each lane's records until that lane's next restart record; records of a lane may still precede its restart in words after the sync word.
+
+Flow control and drops
+----------------------
+
+A lane looks up one traced access per ``core_clk`` cycle. Its records leave the lane at one per ``core_clk`` cycle, and the trace port moves one word per ``half_clk`` cycle while ``trace_ready`` is high. When the output cannot keep up, the lane's dictionary stops issuing, and the traced accesses that follow wait in the lane's skid buffer. The skid holds ``SKID_DEPTH`` accesses (2 in this build). While it is full, each further traced access is dropped and counted in the drop count, which is sent as record 4 with the next access or as soon as the skid is empty. An access that is dropped never reaches the dictionary, so a decoder's table stays equal to the lane's.
+
+While the output is stalled, a lane holds, beyond its skid: one word waiting for the arbiter, its open word, one record in the formatter and four records in its record queue. The output stage holds 130 words: 128 in the trace FIFO and two in the trace port registers.
+
+Trace port
+----------
+
+The trace port is on ``half_clk``. A word moves at a ``half_clk`` rising edge at which ``trace_valid`` and ``trace_ready`` are both high. While ``trace_valid`` is high and ``trace_ready`` is low, ``trace_data`` holds its value. The port can move one word at every ``half_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``trace_valid``
+     - out
+     - 1
+     - a word is offered
+   * - ``trace_data``
+     - out
+     - 128
+     - the word
+   * - ``trace_ready``
+     - in
+     - 1
+     - the trace fabric takes the word
+
+The arbiter takes lane words in round-robin order, one per ``half_clk`` cycle, and never takes a word from a lane in reset.
+
+AHB-Lite slave
+--------------
+
+The slave decodes a 4 KB window on ``quarter_clk``. Transfers are sampled when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are not used; each beat of a burst is handled as a single transfer. Writes of 8 or 16 bits update only the addressed bytes. All registers are 32 bits wide and reset bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - response
+   * - write
+     - OKAY, no wait state; the register changes at the edge that ends the data phase
+   * - read of a register other than a counter
+     - OKAY, no wait state; the value at the edge that ends the address phase
+   * - read of a counter
+     - OKAY, one wait state
+   * - read whose address phase ends at the edge that ends a write's data phase
+     - OKAY, one wait state; the read returns the written value
+   * - transfer to an address that is not in the map, or with ``ahb_hsize`` above 2
+     - ERROR, two cycles as AHB-Lite requires; a write has no effect
+   * - write to a read-only register
+     - OKAY; no effect
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0xC0B10001
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``TRACE_ENABLE``; bits 15:8 ``CORE_ENABLE``, one bit per core
+   * - 0x008
+     - ``FILTER``
+     - RW
+     - 0x30
+     - bit 0 ``RANGE0_ENABLE``; bit 1 ``RANGE1_ENABLE``; bit 4 ``TRACE_LOADS``; bit 5 ``TRACE_STORES``
+   * - 0x010
+     - ``RANGE0_BASE``
+     - RW
+     - 0
+     - lowest address of range 0
+   * - 0x014
+     - ``RANGE0_LIMIT``
+     - RW
+     - 0
+     - highest address of range 0
+   * - 0x018
+     - ``RANGE1_BASE``
+     - RW
+     - 0
+     - lowest address of range 1
+   * - 0x01C
+     - ``RANGE1_LIMIT``
+     - RW
+     - 0
+     - highest address of range 1
+   * - 0x020
+     - ``SYNC_INTERVAL``
+     - RW
+     - 0x100
+     - bits 15:0, lane words between sync words; 0 sends sync words only at enable and after ``trace_rst_n``
+   * - 0x028
+     - ``TIMESTAMP_LOW``
+     - RW
+     - 0
+     - bits 31:0 of the timestamp
+   * - 0x02C
+     - ``TIMESTAMP_HIGH``
+     - RW
+     - 0
+     - bits 63:32 of the timestamp
+   * - 0x100 + 0x10 x N
+     - ``TRACED_N``
+     - RO
+     - 0
+     - core N's accesses looked up in its dictionary
+   * - 0x104 + 0x10 x N
+     - ``HITS_N``
+     - RO
+     - 0
+     - core N's hits
+   * - 0x108 + 0x10 x N
+     - ``DROPS_N``
+     - RO
+     - 0
+     - core N's dropped accesses, those lost while a restart waits included
+
+The timestamp counts ``quarter_clk`` cycles from zero after ``dbg_rst_n`` ends. A write to either half replaces that half at the edge that ends the data phase, and that edge's increment is lost; there is no carry into the other half in that cycle. A 64-bit value is read as high, low, high, repeating when the two high halves differ.
+
+The counters count on ``core_clk``, are cleared by ``core_rst_n`` and wrap at 2\ :sup:`32`. A counter read returns the count at most two ``core_clk`` cycles before the edge that ends the data phase.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``scan_clk``
+     - in
+     - 1
+     - shift clock, replaces ``core_clk`` when ``scan_mode`` is high
+   * - ``scan_mode``
+     - in
+     - 1
+     - 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable; opens every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs
+
+In functional use ``scan_mode`` and ``scan_en`` are low. In shift, both are high and ``scan_clk`` clocks every register through the same clock gates as in functional use.
