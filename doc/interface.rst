@@ -119,7 +119,7 @@ Every valid access that a lane accepts is given an access number. It counts from
 Tracing an access
 -----------------
 
-An accepted access is traced when all of these hold: ``TRACE_ENABLE`` and the core's bit in ``CORE_ENABLE`` are set, the type is enabled by ``TRACE_LOADS`` or ``TRACE_STORES``, and the address passes the range filters. When neither range is enabled, every address passes. Otherwise an address passes when it lies within an enabled range, ``BASE`` <= address <= ``LIMIT``, unsigned and inclusive. An accepted access that is not traced while the lane's tracing is enabled is filtered and counted in the filter count. While the lane's tracing is disabled, accesses are neither traced nor counted.
+An accepted access is traced when all of these hold: ``TRACE_ENABLE`` and the core's bit in ``CORE_ENABLE`` are set, the type is enabled by ``TRACE_LOADS`` or ``TRACE_STORES``, and the address passes the range filters. When neither range is enabled, every address passes. Otherwise an address passes when it lies within an enabled range, ``BASE`` <= address <= ``LIMIT``, unsigned and inclusive. An accepted access that is not traced while the lane's tracing is enabled is filtered and counted in the filter count. While the lane's tracing is disabled, accesses are neither traced nor counted. When tracing is disabled, the lane still sends its pending counts, then closes its open word; a restart that was waiting is cancelled.
 
 The value of a traced access is its data masked to its size, with the bits above the size set to zero.
 
@@ -138,9 +138,10 @@ Each set holds two 64-bit values (way 0, way 1), a valid bit and an MRU bit. A s
 
 * a hit in way 0 when way 0 equals the value, else a hit in way 1 when way 1 equals it;
 * on a hit, the MRU bit is set to the hit way, and nothing is written;
+* a value of zero hits way 0 of a set whose valid bit is clear, and leaves the set invalid;
 * on a miss, the victim is the way that is not MRU. The value is written into the victim and the MRU bit is set to the victim. When the set's valid bit was clear, the other way is written with zero and the valid bit is set.
 
-Accesses are looked up strictly in their order at the retirement port: each one sees the updates of all traced accesses before it, including one in the previous cycle to the same set. A restart clears every valid and MRU bit of the lane, between the last access before it and the first access after it.
+Accesses are looked up strictly in their order at the retirement port: each one sees the updates of all traced accesses before it, including one in the previous cycle to the same set. A restart clears every valid and MRU bit of the lane, between the last access before it and the first access after it. A set whose valid bit is clear has its MRU bit clear, so its first update writes way 1.
 
 Trace format
 ------------
@@ -221,7 +222,9 @@ Sync words and restarts
 
 The output stage inserts a sync word when ``TRACE_ENABLE`` rises, after ``trace_rst_n`` ends while ``TRACE_ENABLE`` is set, and, while ``TRACE_ENABLE`` is set and ``SYNC_INTERVAL`` is not zero, after every ``SYNC_INTERVAL`` lane words. Its timestamp is the ``quarter_clk`` count at the time the word is made. Each sync word makes every lane with tracing enabled restart.
 
-A lane restarts when ``core_rst_n`` ends, when its tracing becomes enabled, when a sync word is inserted, and when a count overflows. A decoder can start at any restart record of a lane. A decoder that starts at a sync word ignores each lane's records until that lane's next restart record; records of a lane may still precede its restart in words after the sync word.
+A lane restarts when ``core_rst_n`` ends, when its tracing becomes enabled, when a sync word is inserted, and when a count overflows. A decoder can start at any restart record of a lane. A decoder that starts at a sync word ignores each lane's records until that lane's next restart record; records of a lane may still precede its restart in words after the sync word. Because words can be lost at a ``trace_rst_n`` without a mark, a decoder treats every sync word in the same way, and resumes each lane at its next restart record.
+
+Restart requests that arrive while a lane's restart still waits give one restart record. A restart sent without an access carries the number that the next access will get. A lane whose tracing is disabled ignores sync words. The ``SYNC_INTERVAL`` count starts again at every sync word.
 
 Flow control and drops
 ----------------------
