@@ -1,0 +1,225 @@
+from dte_model import (
+    COUNT_MAX, Access, DropRecord, FilterRecord, HitRecord, Lane, LaneConfig,
+    LogEntry, MissRecord, Range, RestartRecord,
+)
+
+ENABLED = LaneConfig(enable=True)
+
+
+def load(data=0x5, pc=0x10, addr=0x1000, dropped=False):
+    return Access(type=0, size=3, pc=pc, addr=addr, data=data, dropped=dropped)
+
+
+def store(data=0x5, pc=0x10, addr=0x1000, dropped=False):
+    return Access(type=1, size=3, pc=pc, addr=addr, data=data, dropped=dropped)
+
+
+def started(config=ENABLED):
+    lane = Lane(0, config)
+    lane.access(load())
+    return lane
+
+
+def test_drop_and_filter_counts_ride_with_next_access():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    for access in [load(dropped=True), store(), load(dropped=True), store(), load(dropped=True), load()]:
+        lane.access(access)
+    assert lane.log[2:] == [LogEntry(DropRecord(3), None), LogEntry(FilterRecord(2), None), LogEntry(HitRecord(1), 6)]
+    assert lane.drops == 3
+    assert lane.traced == 2
+
+
+def test_dropped_flag_on_filtered_access_is_ignored():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    lane.access(store(dropped=True))
+    lane.access(load())
+    assert lane.records[2:] == [FilterRecord(1), HitRecord(1)]
+    assert lane.drops == 0
+
+
+def test_flush_sends_counts_alone():
+    lane = started()
+    lane.access(load(dropped=True))
+    lane.flush()
+    lane.access(load(dropped=True))
+    lane.access(load(dropped=True))
+    lane.access(load())
+    assert lane.records[2:] == [DropRecord(1), DropRecord(2), HitRecord(1)]
+    lane.flush()
+    assert len(lane.records) == 5
+
+
+def test_range_filters_are_inclusive():
+    ranges = (Range(True, 0x100, 0x1FF), Range(False, 0x400, 0x4FF))
+    lane = Lane(0, LaneConfig(enable=True, ranges=ranges))
+    addresses = [0x100, 0x0FF, 0x1FF, 0x200, 0x400]
+    numbers = [lane.access(load(addr=address, pc=number)) for number, address in enumerate(addresses)]
+    assert numbers == [0, 1, 2, 3, 4]
+    assert lane.log == [
+        LogEntry(RestartRecord(0), 0), LogEntry(MissRecord(5), 0),
+        LogEntry(FilterRecord(1), None), LogEntry(MissRecord(5), 2),
+    ]
+    lane.flush()
+    assert lane.records[-1] == FilterRecord(2)
+
+
+def test_two_ranges_and_type_select():
+    ranges = (Range(True, 0x100, 0x1FF), Range(True, 0x400, 0x4FF))
+    config = LaneConfig(enable=True, trace_loads=False, ranges=ranges)
+    assert config.passes(store(addr=0x450))
+    assert config.passes(store(addr=0x1FF))
+    assert not config.passes(store(addr=0x300))
+    assert not config.passes(load(addr=0x450))
+    assert LaneConfig(enable=True).passes(load(addr=0xFFFF_FFFF))
+
+
+def test_from_registers():
+    config = LaneConfig.from_registers(3, control=0x0801, filter_bits=0x13, ranges=((1, 2), (3, 4)))
+    assert config == LaneConfig(True, True, False, (Range(True, 1, 2), Range(True, 3, 4)))
+    assert not LaneConfig.from_registers(2, control=0x0801).enable
+    assert not LaneConfig.from_registers(3, control=0x0800).enable
+
+
+def test_disabled_accesses_are_numbered_not_counted():
+    lane = Lane(0)
+    for _ in range(5):
+        lane.access(load())
+    assert lane.records == []
+    lane.configure(ENABLED)
+    lane.access(load())
+    assert lane.records == [RestartRecord(5), MissRecord(5)]
+
+
+def test_restart_number_skips_uncounted_accesses():
+    lane = Lane(0, LaneConfig(enable=True, trace_stores=False))
+    lane.access(store())
+    lane.access(load(dropped=True))
+    lane.access(store())
+    lane.access(load())
+    assert lane.log[0].record == RestartRecord(3)
+    assert lane.drops == 1
+
+
+def test_restart_alone_takes_next_number():
+    lane = started()
+    lane.restart()
+    lane.access(store(dropped=True))
+    lane.flush()
+    lane.access(load(dropped=True))
+    lane.access(load())
+    assert lane.records[2:] == [RestartRecord(2), DropRecord(1), MissRecord(5)]
+
+
+def test_restart_discards_pending_counts():
+    lane = started()
+    lane.access(load(dropped=True))
+    lane.restart()
+    lane.access(load())
+    assert lane.records[2:] == [RestartRecord(2), MissRecord(5)]
+
+
+def test_back_to_back_restarts():
+    lane = started()
+    lane.restart()
+    lane.flush()
+    lane.restart()
+    lane.restart()
+    lane.access(load())
+    assert lane.records[2:] == [RestartRecord(1), RestartRecord(1), MissRecord(5)]
+
+
+def test_restart_ignored_while_disabled():
+    lane = Lane(0)
+    lane.restart()
+    lane.flush()
+    assert lane.records == []
+
+
+def test_disable_sends_counts_and_closes_word():
+    lane = started()
+    lane.access(load(dropped=True))
+    lane.configure(LaneConfig())
+    assert lane.records[2:] == [DropRecord(1)]
+    assert lane.packer.open == []
+    assert len(lane.words) == 1
+
+
+def test_disable_cancels_waiting_restart():
+    lane = started()
+    lane.restart()
+    lane.configure(LaneConfig())
+    lane.flush()
+    assert len(lane.records) == 2
+
+
+def test_drop_count_at_maximum_is_exact():
+    lane = started()
+    for _ in range(COUNT_MAX):
+        lane.access(load(dropped=True))
+    lane.access(load())
+    assert lane.records[2:] == [DropRecord(COUNT_MAX), HitRecord(1)]
+
+
+def test_drop_count_overflow_restarts():
+    lane = started()
+    for _ in range(COUNT_MAX + 1):
+        lane.access(load(dropped=True))
+    lane.access(load(dropped=True))
+    lane.flush()
+    number = lane.access(load())
+    assert number == COUNT_MAX + 3
+    assert lane.records[2:] == [RestartRecord(COUNT_MAX + 3), MissRecord(5)]
+    assert lane.drops == COUNT_MAX + 2
+
+
+def test_drop_that_passes_maximum_is_not_counted():
+    lane = started()
+    for _ in range(COUNT_MAX + 1):
+        lane.access(load(dropped=True))
+    assert lane.restart_pending
+    assert lane.drop_count == 0
+
+
+def test_filter_count_at_maximum_is_exact():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    for _ in range(COUNT_MAX):
+        lane.access(store())
+    lane.access(load())
+    assert lane.records[2:] == [FilterRecord(COUNT_MAX), HitRecord(1)]
+
+
+def test_filter_count_overflow_restarts():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    lane.access(load(dropped=True))
+    for _ in range(COUNT_MAX + 1):
+        lane.access(store())
+    lane.flush()
+    assert lane.records[2:] == [RestartRecord(COUNT_MAX + 3)]
+
+
+def test_count_at_maximum_flushed_before_overflow():
+    lane = started()
+    for _ in range(COUNT_MAX):
+        lane.access(load(dropped=True))
+    lane.flush()
+    lane.access(load(dropped=True))
+    lane.access(load())
+    assert lane.records[2:] == [DropRecord(COUNT_MAX), DropRecord(1), HitRecord(1)]
+
+
+def test_core_reset_restarts_numbering():
+    lane = started()
+    lane.access(load(data=7))
+    lane.reset()
+    assert (lane.traced, lane.hits, lane.drops) == (0, 0, 0)
+    assert lane.packer.open == []
+    lane.access(load())
+    assert lane.log[-2:] == [LogEntry(RestartRecord(0), 0), LogEntry(MissRecord(5), 0)]
+
+
+def test_counters_wrap():
+    lane = started()
+    lane.traced = (1 << 32) - 1
+    lane.access(load())
+    assert lane.traced == 0
+    assert lane.hits == 1
