@@ -34,7 +34,7 @@ All functional logic runs on ``core_clk`` and on two clocks divided from it insi
 
 A two-bit phase counter on ``core_clk`` selects the divided edges. Every ``quarter_clk`` rising edge is a ``half_clk`` rising edge, and every ``half_clk`` rising edge is a ``core_clk`` rising edge. Both divided clocks are high for one ``core_clk`` phase after their rising edge and low for the rest of their period.
 
-``div_sync`` aligns the phase counter with the cluster's dividers. When ``div_sync`` is high at a ``core_clk`` edge *k*, edge *k* is taken as an edge at which the cluster's divide-by-4 wraps, so edge *k* + 4 and every fourth edge after it is a ``quarter_clk`` edge, and every second edge from *k* + 2 on is a ``half_clk`` edge. When the counter already agrees, ``div_sync`` changes nothing. A ``div_sync`` that disagrees shortens one divided period, so it is allowed only while ``trace_rst_n`` and ``dbg_rst_n`` are both low.
+``div_sync`` aligns the phase counter with the cluster's dividers. When ``div_sync`` is high at a ``core_clk`` edge *k*, edge *k* is taken as an edge at which the cluster's divide-by-4 wraps, so edge *k* + 4 and every fourth edge after it is a ``quarter_clk`` edge, and every second edge from *k* + 2 on is a ``half_clk`` edge. When the counter already agrees, ``div_sync`` changes nothing. A ``div_sync`` that disagrees shortens one divided period, so it is allowed only while ``trace_rst_n`` and ``dbg_rst_n`` are both low. The phase counter has no reset. After power-up the divided clocks run from an unknown phase until ``div_sync`` is first seen, so the cluster must assert ``div_sync`` at least once while ``trace_rst_n`` and ``dbg_rst_n`` are both low.
 
 Resets
 ------
@@ -362,7 +362,7 @@ Register map
 
 The timestamp counts ``quarter_clk`` cycles from zero after ``dbg_rst_n`` ends. A write to either half replaces that half at the edge that ends the data phase, and that edge's increment is lost; there is no carry into the other half in that cycle. A 64-bit value is read as high, low, high, repeating when the two high halves differ.
 
-The counters count on ``core_clk``, are cleared by ``core_rst_n`` and wrap at 2\ :sup:`32`. A counter read returns the count at most two ``core_clk`` cycles before the edge that ends the data phase.
+The counters count on ``core_clk``, are cleared by ``core_rst_n`` and wrap at 2\ :sup:`32`. A counter read returns the count of the ``core_clk`` cycle two cycles before the ``quarter_clk`` edge that ends its wait state, which is six ``core_clk`` cycles before the edge that ends its data phase.
 
 Scan
 ----
