@@ -126,9 +126,7 @@ module dte_packer
     assign word_data = {1'b0, lane_id, offered_payload};
     assign busy = ~open_empty | word_valid;
 
-`ifndef SYNTHESIS
-    grant_without_word: assert property (@(posedge clk) disable iff (reset) grant_taken |-> word_valid);
-    record_overflow: assert property (@(posedge clk) disable iff (reset) take |-> record.length != 5'd0 && record.length <= 5'(RECORD_NIBBLES));
-`endif
+    grant_without_word: assert property (@(posedge clk) reset || !grant_taken || word_valid);
+    record_overflow: assert property (@(posedge clk) reset || !take || (record.length != 5'd0 && record.length <= 5'(RECORD_NIBBLES)));
 
 endmodule

@@ -67,9 +67,7 @@ module dte_queue
             entry = entry | (read_select[i] ? stored[i] : '0);
     end
 
-`ifndef SYNTHESIS
-    push_into_full: assert property (@(posedge clk) disable iff (reset) result_valid |-> free_count != 3'd0 || entry_pop);
-    pop_from_empty: assert property (@(posedge clk) disable iff (reset) entry_pop |-> entry_valid);
-`endif
+    push_into_full: assert property (@(posedge clk) reset || !result_valid || free_count != 3'd0 || entry_pop);
+    pop_from_empty: assert property (@(posedge clk) reset || !entry_pop || entry_valid);
 
 endmodule
