@@ -17,7 +17,7 @@ module ram_128x64 (
         .wen_in    (write_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),
-        .wmask_in  ({64{1'b1}})
+        .wmask_in  ({64{write_enable}})
     );
 
 endmodule
