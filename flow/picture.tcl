@@ -1,0 +1,18 @@
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_def $::env(DEF)
+
+# cells, macros, pins and blockages, with the grid above M4 hidden
+set view {}
+foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+    lappend view -display_option [list "Layers/$layer" false]
+}
+save_image -resolution 0.1 {*}$view $::env(IMAGE)
+
+# estimated routing congestion (RUDY) of the placement
+save_image -resolution 0.1 {*}$view -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} \
+    $::env(CONGESTION_IMAGE)
