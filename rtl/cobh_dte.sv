@@ -1,5 +1,5 @@
 module cobh_dte #(
-    parameter int SKID_DEPTH = 2
+    parameter int SKID_DEPTH = 1
 ) (
     input  logic         core_clk,
     input  logic         div_sync,

@@ -1,0 +1,51 @@
+include = "signoff/cobh_dte.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/cobh_dte.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the tester's budgets in shift mode, a quarter of the scan_clk period each way
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# the chain ends in functional mode, half a core_clk period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "trace_rst_n", "dbg_rst_n"]
+modes = ["func"]
+reason = "each reset is asynchronous at its pin and released through a two-stage synchronizer on its own clock"
