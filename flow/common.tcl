@@ -114,9 +114,28 @@ proc check_constraints {} {
     sta::with_output_to_variable report {
         check_setup -verbose -unconstrained_endpoints -no_clock
     }
-    if {[regexp {unconstrained endpoint|unclocked} $report]} {
+    if {[regexp {unclocked} $report]} {
         puts $report
-        error "the constraints leave endpoints untimed"
+        error "the constraints leave registers unclocked"
+    }
+
+    # an asynchronous input is bounded by set_max_delay and has no clock, so the
+    # timer lists its first flop as unconstrained; only a bounded path may pass
+    set untimed {}
+    foreach line [split $report "\n"] {
+        set pin [string trim $line]
+        if {$pin eq {} || [string match {Warning*} $pin]} {
+            continue
+        }
+        sta::with_output_to_variable path {
+            report_checks -to [get_pins $pin] -path_delay max -format end
+        }
+        if {![regexp {max_delay|MET|VIOLATED} $path] || [regexp {No paths} $path]} {
+            lappend untimed $pin
+        }
+    }
+    if {$untimed ne {}} {
+        error "the constraints leave [llength $untimed] endpoints untimed, first [lrange $untimed 0 4]"
     }
 }
 
