@@ -27,7 +27,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -59,6 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=issue_rate",
       "+test=stall",
       "+test=overflow",
       "+test=filters",

@@ -34,7 +34,7 @@ All functional logic runs on ``core_clk`` and on two clocks divided from it insi
 
 A two-bit phase counter on ``core_clk`` selects the divided edges. Every ``quarter_clk`` rising edge is a ``half_clk`` rising edge, and every ``half_clk`` rising edge is a ``core_clk`` rising edge. Both divided clocks are high for one ``core_clk`` phase after their rising edge and low for the rest of their period.
 
-``div_sync`` aligns the phase counter with the cluster's dividers. When ``div_sync`` is high at a ``core_clk`` edge *k*, edge *k* is taken as an edge at which the cluster's divide-by-4 wraps, so edge *k* + 4 and every fourth edge after it is a ``quarter_clk`` edge, and every second edge from *k* + 2 on is a ``half_clk`` edge. When the counter already agrees, ``div_sync`` changes nothing. A ``div_sync`` that disagrees shortens one divided period, so it is allowed only while ``trace_rst_n`` and ``dbg_rst_n`` are both low. The phase counter has no reset. After power-up the divided clocks run from an unknown phase until ``div_sync`` is first seen, so the cluster must assert ``div_sync`` at least once while ``trace_rst_n`` and ``dbg_rst_n`` are both low.
+``div_sync`` aligns the phase counter with the cluster's dividers. When ``div_sync`` is high at a ``core_clk`` edge *k*, edge *k* is taken as an edge at which the cluster's divide-by-4 wraps, so edge *k* + 4 and every fourth edge after it is a ``quarter_clk`` edge, and every second edge from *k* + 2 on is a ``half_clk`` edge. When the counter already agrees, ``div_sync`` changes nothing. A ``div_sync`` that disagrees shortens one divided period, so it is allowed only after ``trace_rst_n`` has been low for at least 8 ``core_clk`` cycles and ``dbg_rst_n`` for at least 16, and while both are still low. Earlier, the trace reset may not yet have reached the arbiter, and a word granted at the moved edge could be sent twice. The phase counter has no reset. After power-up the divided clocks run from an unknown phase until ``div_sync`` is first seen, so the cluster must assert ``div_sync`` at least once while ``trace_rst_n`` and ``dbg_rst_n`` are both low.
 
 Resets
 ------
@@ -61,7 +61,7 @@ Each domain has its own active-low reset. Each is asynchronous at the pin and re
      - 16 ``core_clk`` cycles
      - AHB-Lite slave, all registers, timestamp
 
-Each minimum covers two edges of the domain's clock for the synchronizer, one edge for the synchronous reset, and the one-``half_clk``-cycle grant and restart handshakes between lanes and the output stage. The resets may be asserted in any order and together.
+Each minimum covers two edges of the domain's clock for the synchronizer, one edge for the synchronous reset, and the one-``half_clk``-cycle grant and restart handshakes between lanes and the output stage. The resets may be asserted in any order and together. After power-up, the trace port carries defined words only once ``dbg_rst_n`` has ended as well: a ``trace_rst_n`` that ends first may let a sync word with an arbitrary timestamp out.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -123,7 +123,7 @@ An accepted access is traced when all of these hold: ``TRACE_ENABLE`` and the co
 
 The value of a traced access is its data masked to its size, with the bits above the size set to zero.
 
-A register write reaches the lanes at most two ``core_clk`` cycles after the ``quarter_clk`` edge that ends its data phase. Accesses accepted within those two cycles may be judged by either setting.
+A register write reaches the lanes at most two ``core_clk`` cycles after the ``quarter_clk`` edge that ends its data phase. Accesses accepted at that edge and within the two cycles after it may be judged by either setting.
 
 Dictionary
 ----------
@@ -193,7 +193,7 @@ A drop or filter record stands for the given number of accesses that came after 
 
 A restart record tells a decoder to clear its copy of the lane's table. Its access number is the number of the first access that is accounted for after it, as a hit, a miss, or one of the accesses of a drop or filter record. Records of accesses before that number never follow the restart. A restart record is never followed by a drop or filter record that counts accesses from before it. Two restart records may follow each other, for example when a sync word and an enable coincide.
 
-Counts are exact. A count is emitted before it passes 65535. When a further access would make a count pass 65535 before it can be emitted, the lane discards its pending counts and restarts instead, and the accesses up to the restart are accounted for by the restart's access number alone.
+Counts are exact. A count is emitted before it passes 65535: a count that reaches 65535 is sent alone as soon as the skid is empty, and counting goes on from zero. When a further access would make a count pass 65535 before it can be emitted, the lane discards its pending counts and restarts instead, and the accesses up to the restart are accounted for by the restart's access number alone.
 
 Words
 ~~~~~
@@ -215,7 +215,9 @@ The trace port carries 128-bit words.
 
 A lane word holds one or more whole records from nibble 0 upward; no record spans two words. Nibbles after the last record are zero (padding). Lane words of one core arrive in the order of their records. Words of different cores are interleaved in any order.
 
-A lane closes its open word when the next record does not fit, when the word has held records for 32 ``core_clk`` cycles, or when the lane's tracing is disabled and every record of its earlier accesses is in the word.
+The records that belong to one access form a group: a restart or the drop and filter counts, then the hit or miss. A lane places one group per ``core_clk`` cycle, so that the counts add no cycle to a core that retires an access in every cycle. A group of at most 31 nibbles is kept in one word: when it does not fit in the open word, the word is closed and the group starts the next one. Only a restart followed by a miss of more than 18 nibbles exceeds 31 nibbles; its restart record is placed first as a group of its own, and its miss follows as the next group. A restart or counts sent without an access form a group alone.
+
+A lane closes its open word when the next group does not fit, when the word has held records for 32 ``core_clk`` cycles, or when the lane's tracing is disabled and every record of its earlier accesses is in the word.
 
 Sync words and restarts
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +265,7 @@ The arbiter takes lane words in round-robin order, one per ``half_clk`` cycle, a
 AHB-Lite slave
 --------------
 
-The slave decodes a 4 KB window on ``quarter_clk``. Transfers are sampled when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are not used; each beat of a burst is handled as a single transfer. Writes of 8 or 16 bits update only the addressed bytes. All registers are 32 bits wide and reset bits read as zero.
+The slave decodes a 4 KB window on ``quarter_clk``. Transfers are sampled when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are not used; each beat of a burst is handled as a single transfer. Writes of 8 or 16 bits update only the addressed bytes. All registers are 32 bits wide, and bits that no field names read as zero and ignore writes. A transfer whose address is not a multiple of its size is handled as if its low address bits were zero.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +275,7 @@ The slave decodes a 4 KB window on ``quarter_clk``. Transfers are sampled when `
    * - write
      - OKAY, no wait state; the register changes at the edge that ends the data phase
    * - read of a register other than a counter
-     - OKAY, no wait state; the value at the edge that ends the address phase
+     - OKAY, no wait state; the value that the register holds just before the edge that ends the address phase
    * - read of a counter
      - OKAY, one wait state
    * - read whose address phase ends at the edge that ends a write's data phase
@@ -360,7 +362,7 @@ Register map
      - 0
      - core N's dropped accesses, those lost while a restart waits included
 
-The timestamp counts ``quarter_clk`` cycles from zero after ``dbg_rst_n`` ends. A write to either half replaces that half at the edge that ends the data phase, and that edge's increment is lost; there is no carry into the other half in that cycle. A 64-bit value is read as high, low, high, repeating when the two high halves differ.
+The timestamp counts ``quarter_clk`` cycles from zero after ``dbg_rst_n`` ends, by one at every edge without a timestamp write, with the carry from the low half into the high half. A write to either half replaces that half at the edge that ends the data phase, and that edge's increment is lost; there is no carry into the other half in that cycle. A 64-bit value is read as high, low, high, repeating when the two high halves differ.
 
 The counters count on ``core_clk``, are cleared by ``core_rst_n`` and wrap at 2\ :sup:`32`. A counter read returns the count of the ``core_clk`` cycle two cycles before the ``quarter_clk`` edge that ends its wait state, which is six ``core_clk`` cycles before the edge that ends its data phase.
 

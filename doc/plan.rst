@@ -1,0 +1,535 @@
+Cobh-DTE design specification
+=============================
+
+Cobh-DTE is the load/store data trace encoder of an eight-core cluster. Each core retires at most one load or store per ``core_clk`` cycle onto its retirement port. The block filters each access by address and type, looks its value up in a two-way dictionary of its own core, and records either a hit or the XOR of the value against way 0 with its zero bytes left out. A packer per core builds 128-bit words from these records, and the output stage merges the eight word streams into a FIFO behind the 128-bit trace port. An AHB-Lite slave holds the configuration, the counters and the timestamp.
+
+The block is implemented on ASAP7 as one flat level, ``cobh_dte``, and the die carries 16 copies of it. The behaviour at the ports and registers is specified in the interface specification (document "Cobh-DTE interface"). This document specifies how that behaviour is built, placed and clocked, and it does not repeat the interface specification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - clock
+     - contents
+   * - clocks
+     - ``u_clocks``
+     - ``core_clk``
+     - scan clock mux, phase counter, ``div_sync`` register, two clock gates for the divided clocks
+   * - reset synchronizers
+     - ``u_core_reset_sync``, ``u_trace_reset_sync``, ``u_debug_reset_sync``
+     - own domain
+     - two flops each
+   * - lane (8)
+     - ``u_lane[N]``
+     - ``core_clk`` behind the lane clock gate
+     - ingress (port register, filters, skid), dictionary (two way macros, set-valid and MRU flops), record queue, formatter, packer, counters
+   * - output stage
+     - ``u_out``
+     - ``half_clk``
+     - arbiter, sync word insertion, trace FIFO (two macros) and its read-ahead registers
+   * - debug registers
+     - ``u_debug``
+     - ``quarter_clk``
+     - AHB-Lite slave, configuration registers, timestamp, counter read path
+
+The eight lanes are identical instances of one module with the core number as a constant input. One flat level is used because about 58,500 cells place, route and sign off in well under an hour on this kit, while a hardened lane would add abstracts, a second grid level and flat timing for no gain.
+
+Lane pipeline
+-------------
+
+A lane is a pipeline on ``core_clk``. Edges are counted from the edge at which the port register captures the access, for an access that meets no stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - 0
+     - P
+     - the port register captures valid, type, size, PC, address and data
+   * - 1
+     - F
+     - range filters and the load/store select; the value is masked to its size; the access number is assigned; pending counts and a pending restart are attached; the slot enters the skid or passes it
+   * - 2
+     - H
+     - issue: the 7-bit set index is computed and registered, and H drives the read address of both way macros
+   * - 3
+     - R
+     - both macros sample the address; the read data is valid about 240 ps after this edge at the slow corner
+   * - 4
+     - C
+     - bypass select, two 64-bit compares, hit and way, set-valid and MRU update; the result enters the record queue, and U is loaded
+   * - 5
+     - U
+     - U writes the new value into the victim way, and the zero into the other way on a set's first update
+   * - 5 to 6
+     - X
+     - formatter: hit record, or XOR against way 0 with byte mask and compaction, one record per cycle
+   * - 6 and later
+     - K
+     - packer: each record is appended at the next nibble of the open word
+
+The table read data of an access is at the compare at edge 4, within the five core cycles that the requirements allow after the port. An access reaches C at the earliest one cycle after the one before it. The index compare, the bypass select and the 64-bit compare close in the C cycle.
+
+Bypass
+~~~~~~
+
+The access that follows an update by one cycle samples the macro at edge 4, before that update is written at edge 5. The access that follows by two cycles samples it at edge 5, at the same edge as the write, and the macro then returns an unknown word. The C stage therefore takes each way from one of four sources, in this priority:
+
+#. zero, when the slot carries a restart;
+#. U, when its index matches and U writes that way;
+#. W, when its index matches and W wrote that way (W is U one edge later);
+#. the macro read data, when the set-valid flop of the set is set, and zero otherwise.
+
+The index matches are registered one stage early. At the edge at which a slot moves from H to R, ``match_u`` is loaded with the compare of H against R (R becomes U at that edge) and ``match_w`` with the compare of H against U (U becomes W). C therefore spends no time on an index compare. U and W hold both ways' written data and a write enable per way, so the zero that a set's first update writes into its second way is forwarded as well. The set-valid and MRU flops are read at C and already hold every earlier update, because they are written at the end of C.
+
+After reset the macro contents are unknown. A set-valid flop per set (128 per lane) makes an unwritten set read as zero in both ways, which is also how a decoder's copy of the table starts. The victim of a miss is the way that is not MRU. The macro model of the testbench returns unknown data for a read of the address written at the same edge, so a missing bypass fails the testbench.
+
+Restart
+~~~~~~~
+
+A restart travels as a flag on an ordered slot. It rides on the first traced access after the request, or, when no traced access is waiting, H issues it alone as a restart-only slot. The slot passes H and R like any other. At the end of its C cycle the lane clears all 128 set-valid and MRU flops and then applies the slot's own access as the first update of its set. In its own compare the slot sees an empty set (both ways zero, MRU on way 0), so its victim is way 1. When the slot completes C, the write enables of the update that moves from U into W are cleared, so that no slot after the restart can take a value from before it out of W. An older update that is still in U is written to the macro, which is harmless because its set is now invalid.
+
+The restart record carries the 48-bit access number of the first access that is accounted for after it. The access number counts every access that the port accepts, traced or not, and it counts while tracing is disabled and while H is stalled, so that a decoder can resume after a count overflow, a trace reset, an enable in running code or a join in mid-stream. A lane restarts when ``core_rst_n`` ends, when its tracing is enabled, when the output stage inserts a sync word, and when a count would overflow. A request that arrives while a restart is still pending gives one record.
+
+Issue, credits and record queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+H, R, C and U never stall once a slot is issued. The compare results enter a record queue of four entries ahead of the formatter. H issues a slot only while the queue has a credit for it and for every slot in flight, which is
+
+.. code-block:: text
+
+   credit = free_entries > h_valid + r_valid
+
+where ``free_entries`` is four less the occupancy, taken from registers only. A slot issued at edge *k* pushes its result at edge *k* + 2, and no slot can push between the two except those in H and R, so the queue never overflows. The depth follows from the rate. When the formatter takes one record per cycle, one entry is occupied after every edge, so ``free_entries`` is 3 and exceeds the two slots in flight. A depth of three would stall H every other cycle. The queue, not the packer, absorbs the records in flight, because a record's length is known only after the compare.
+
+Skid and drops
+~~~~~~~~~~~~~~
+
+When H cannot issue, slots leaving F wait in the skid buffer, in order. The skid holds ``SKID_DEPTH`` slots (1 in this build, 1 to 4 accepted). Once it is full, each further traced access is dropped at F and counted, so the table and a decoder's copy never diverge. A pending count rides with the next slot into the skid. When the skid is empty and counts are pending, H issues them alone as a record-only slot, so that no count waits for traffic. A slot enters H directly from F when the skid is empty and H takes it.
+
+Formatter and packer
+~~~~~~~~~~~~~~~~~~~~
+
+The formatter emits the records of one queue entry, one per cycle, in the order restart, drop count, filter count, then hit or miss, and pops the entry with its last record. The miss record's byte mask and compacted bytes are computed here and registered.
+
+The packer holds an open word of 31 nibbles and one offered word. A record that does not fit, an open word that has held records for 32 cycles, and a disabled lane with nothing left upstream each close the open word. A closed word moves into the offered register whenever that register is empty, at any core edge. The offered register is cleared at the first core edge after a half edge at which its grant is high, and it can be loaded again at that same edge. The packer thus offers a new word at every half edge while words are ready.
+
+Output stage
+------------
+
+The output stage runs on ``half_clk``. At each half edge the arbiter takes one word, either a sync word or the offered word of the next lane in round-robin order whose word is valid. It never takes a word while the lanes are in reset, while its own reset is asserted, or while the FIFO has no free entry. It registers the taken word and raises that lane's grant at the same edge. A grant and the restart request are registers that stay high for exactly one half cycle, and the lanes act on them only in the core cycle that directly follows a half edge (``half_edge_last``), so each pulse is taken exactly once.
+
+The word mux is an AND-OR of one-hot selects, so that placement can spread it along the north edge and merge the western and eastern lanes' words near the arbiter.
+
+A sync word is inserted when ``TRACE_ENABLE`` rises, after the trace reset ends with ``TRACE_ENABLE`` set (the previous-enable register resets to 0), and every ``SYNC_INTERVAL`` lane words. A sync word takes the arbiter's slot of its half cycle and raises the restart request.
+
+The FIFO is two ``ram_128x64`` macros, one per 64-bit half, with both ports on ``half_clk``. A read-ahead pair of registers behind it drives ``trace_valid`` and ``trace_data`` from flops and moves one word at every half edge while ``trace_ready`` is high. The capacity is 130 words, and the arbiter counts both registers when it checks for a free entry.
+
+Debug registers
+---------------
+
+The AHB-Lite slave decodes its 4 KB window on ``quarter_clk``. The register map and the responses are in the interface specification, section "AHB-Lite slave". Writes complete with no wait state. Configuration registers drive the lanes and the output stage directly, and those paths are timed as single-cycle paths into ``core_clk`` and ``half_clk``. The timestamp is a 64-bit counter on ``quarter_clk``.
+
+The traced, hit and drop counters (32 bits each per lane) count on ``core_clk`` inside the lane. Each lane loads the counter chosen by ``counter_select`` into a read register on the ungated ``core_clk`` in every cycle. The slave samples that register at the quarter edge one cycle after the address phase, which gives a counter read its one wait state.
+
+Clocks
+------
+
+``core_clk`` enters on the south edge and passes one scan clock mux (wrapper ``clock_mux``) that selects ``scan_clk`` while ``scan_mode`` is 1. Everything below the mux is one tree. The divided clocks are branches of it, each behind its own clock gate (wrapper ``clock_gate``).
+
+A two-bit phase counter on the root clock, without reset, enables the ``half_clk`` gate while its bit 0 is 1 and the ``quarter_clk`` gate while it is 3. A gate passes the edge that follows the cycle in which its enable is high, so both gates pass the pulse at the edge where the counter wraps. Every ``quarter_clk`` edge is therefore a ``half_clk`` edge, and every ``half_clk`` edge a ``core_clk`` edge. The core domain reads the same counter (``half_edge_last`` is its inverted bit 0), so that logic on ``core_clk`` knows which of its edges are divided edges.
+
+The generated clocks are defined at the gate outputs with ``-edges {1 2 5}`` for ``half_clk`` and ``-edges {1 2 9}`` for ``quarter_clk``, high for one ``core_clk`` phase. A definition by ``-divide_by`` would place the rising edge of a counter bit at the wrong core edge and would not describe the pulse that the gate passes.
+
+``div_sync`` is registered, and in the cycle after it is seen the counter is loaded with 1, so that the edge two cycles after ``div_sync`` is a half edge and the edge four cycles after it a quarter edge. A load that agrees with the counter changes nothing. A load that disagrees shortens one divided period. It is allowed only after ``trace_rst_n`` and ``dbg_rst_n`` have both been low for their minimum lengths (8 and 16 core cycles), so that both resets have acted (see "Decisions" under "Protocol models").
+
+Both gates take ``scan_en`` as their test enable, so in shift mode ``scan_clk`` reaches every register through exactly the branches it uses in functional mode. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0 by case analysis, and in ``shift`` mode both are 1.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asynchronous at the pin and released through a two-flop ``reset_sync`` on the domain's clock. Every register uses a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset, and only control registers are reset. What each reset alone does at the ports is stated in the interface specification, section "Resets". Inside the block it works as follows.
+
+* ``core_rst_n`` clears every lane, including its access number, skid, pipeline valid bits, set-valid and MRU flops, queue, packer words and counters. The lane clock gates open while the reset is asserted, so a disabled lane is reset too. The synchronized core reset is also read by the arbiter as ``lanes_in_reset``, a synchronous crossing into ``half_clk``, and no lane is granted while it is set. The restart-pending flag of a lane resets to 1, so an enabled lane restarts when the reset ends.
+* ``trace_rst_n`` clears the arbiter, the grants, the restart request, the FIFO pointers, the read-ahead registers and the sync interval count. The lanes keep their state and stall, since no word is granted. The previous-enable register resets to 0, so with ``TRACE_ENABLE`` set the first word after the reset is a sync word, and every lane restarts.
+* ``dbg_rst_n`` returns every register to its reset value, so tracing is disabled. The lanes close their open words, which are sent, and their clock gates close once they are idle.
+
+The minimum low time of each reset is the sum, in ``core_clk`` cycles, of one period of its domain for the asynchronous pin to be captured cleanly, two periods through the synchronizer, and one period in which the synchronous reset acts. For a domain whose period is *p* core cycles that is 4 *p*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - period *p*
+     - 4 *p*
+     - handshake
+     - minimum
+   * - ``core_rst_n``
+     - 1
+     - 4
+     - 2 + 2
+     - 8
+   * - ``trace_rst_n``
+     - 2
+     - 8
+     - none
+     - 8
+   * - ``dbg_rst_n``
+     - 4
+     - 16
+     - none
+     - 16
+
+The core reset adds two handshakes. The arbiter must see ``lanes_in_reset`` at a half edge, which takes one ``half_clk`` cycle (2 core cycles). A grant or restart request raised at the half edge before must end while the lanes are still in reset, which takes one more half cycle. The trace reset clears the grants and the restart request itself, and the debug domain has no handshake. The handshake model below shows that one reset edge in each domain suffices at the register level, so the handshake terms are margin rather than a requirement of the protocol.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ``clock_gate`` wrappers around ``ICGx2_ASAP7_75t_L`` cells, placed in the RTL, with ``scan_en`` as test enable. There is one gate per lane and one per wide register group (port data register, each skid entry, each queue entry, the formatter record, the open and offered words, and the output stage's word registers). A gate's enable includes its group's synchronous reset and every pending handshake. The lane gate is open while the lane is in reset, while its tracing is enabled, and while any of these is set: a valid bit of P, F, H, R, C or U, a skid entry, a queue entry, the formatter record, the open or offered word, a pending count or a pending restart. A gate that closed with a lone access in H or R after a disable would hold its record until the next enable, and one that closed with an offered word would miss its grant and send the word twice.
+
+The design has full scan with 16 chains. About 16,700 flops give chains of about 1,040 flops, and one shift load at 100 MHz takes about 10.4 us. Synthesis maps every flop to the ``SDFH`` scan flop of its size with its scan enable on ``scan_en``, and the chains are stitched by location after global placement, following the leaves of the clock tree. A ``DLLx1`` lockup latch is inserted wherever a chain passes from one clock branch to another (the core tree, each lane gate, the ``half_clk`` and ``quarter_clk`` branches). No chain ends on the first stage of a reset synchronizer. Because ``SDFH`` flops have only an inverted output, the chains invert, and the shift test accounts for it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - instances
+     - clock
+   * - dictionary, way 0 and way 1
+     - 16
+     - ``u_lane[N].u_dict.u_way[W]``
+     - lane clock (``core_clk`` behind the lane gate)
+   * - trace FIFO, low and high half
+     - 2
+     - ``u_out.u_fifo.u_ram[H]``
+     - ``half_clk``
+
+Each is a ``fakeregfile_128x64`` (128 words of 64 bits, one read and one write port, 8.36 um by 33.6 um, all signal pins on its west edge on M4) behind the ``ram_128x64`` wrapper, which ties both macro clocks together and the write mask high. The kit's behavioural model has the wrong ports, so the project simulates its own, which returns unknown data for a read of the address written at the same edge and for a read with the enable low. The kit's Liberty for the macro is typical only (218 ps clock to output, 50 ps setup and hold). Sign-off applies a 10% derate, so the macro read arrives about 240 ps after its edge at the slow corner. Every figure in this document that rests on the macro timing is an estimate.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from the cell area of the scan-inserted netlist at the starting utilization. The figures below are those of the netlist at ``SKID_DEPTH`` 1, and the floorplan script recomputes them from whatever netlist it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - area (um\ :sup:`2`)
+   * - standard cells, scan flops included
+     - about 58,500
+     - about 10,100
+   * - ``fakeregfile_128x64``, 8.36 um by 33.6 um
+     - 18
+     - 18 x 280.9 = 5,056
+   * - total
+     -
+     - 15,160
+
+At 53% utilization the core is 15,160 / 0.53 = 28,600 um\ :sup:`2`. With width to height 1.4:1 the height is (28,600 / 1.4)\ :sup:`1/2` = 142.9 um and the width 200.1 um, both rounded to the row and site grid, with the long edge north. A margin of 2.16 um surrounds the core. The standard cells fill 10,100 / (28,600 - 5,056) = 43% of the area outside the macros, which leaves room for the clock tree, hold repair and the growth of cell area between the scan netlist and routing.
+
+Pins
+~~~~
+
+Every wide interface is on the north edge in the cluster's order: core 0 to core 7 from west to east, then the trace port, then the AHB-Lite slave. That is 8 x 112 + 130 + 94 = 1,120 pins, spread evenly over the core width at 200.1 / 1,120 = 0.179 um. Consecutive pins alternate between M5 and M7, the two vertical layers allowed for pins, so each layer carries a pin every 0.357 um. That is one pin in about 7.4 tracks of M5 (0.048 um pitch) and 5.6 tracks of M7 (0.064 um pitch), which leaves free tracks between pins for the wires that go south and for the power straps. Each pin snaps to the nearest track of its layer. ``core_clk`` sits in the middle of the south edge, with ``div_sync``, the resets and the scan ports beside it on M5 at 1.08 um. The pin script finds ports by name and places them in this order.
+
+Strips
+~~~~~~
+
+The eight lanes are vertical strips under their own pin groups, each 112 x 0.179 = 20.0 um wide, core 0 at the west. The trace port (23.2 um) and the AHB-Lite slave (16.8 um) take the 40 um at the east end. The ingress registers of a lane (port, filter stage and skid, about a sixth of its flops) sit just under its pins, in a band about 19 um deep. The dictionary logic sits beside the macro stack, and the record queue, formatter and packer below and beside it. A lane's cells (about 1,170 um\ :sup:`2`) fill about 49% of its strip outside the macros and their halos. The arbiter sits near the north edge on the boundary between lanes 3 and 4, so that the longest path from a packer to the arbiter is about half the die. The FIFO macros and the trace port registers sit under the trace pins, and the AHB slave under its pins at the east end, where the density is lower and the clock and hold cells find room.
+
+Macro stacks
+~~~~~~~~~~~~
+
+The two way macros of a lane are stacked vertically just below the ingress band, their origins on a 2.16 um grid (a common multiple of the 0.27 um row height and the 0.048 um M4 pitch of the macro pins), so the two ways stand 0.96 um apart. Lanes 0 and 1, 2 and 3, 4 and 5, and 6 and 7 place their stacks back to back on the boundary between their strips, so that each double column is 16.72 um wide and 68.2 um tall. The even lane's macros are in R0 with their west-edge pins facing into its own strip, and the odd lane's are mirrored (MY) so that their pins face east into its strip. Four double columns cut the rows half as often as eight single ones, and each lane keeps a logic channel of about 8 um beside its stack and the whole strip width above and below it. The two FIFO macros stand back to back in the same way under the trace data pins.
+
+Each stack has a halo of 3.24 um on its two pin sides and 1.08 um at top and bottom, and a placement blockage over the stack and its halo keeps cells out of the slivers between the macros. The wider halo on the pin sides gives each macro's 64 data and 16 address and control inputs room for their buffers, about five hold cells an input at worst.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails and followpins on every row boundary
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, and 2.16 over the macros
+     - straps, and the connection to the macros' M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - sparse straps between M6 and the supply layers
+   * - M8, M9
+     - horizontal, vertical
+     - 1.6
+     - 10.8
+     - block supply pins, fed at M9
+
+Signals use M1 to M7 only. The vias between M6 and M9 use the cut pitches that the DRC deck accepts.
+
+The static IR drop limit is 3% per rail at the typical corner, 21 mV of 0.7 V. The current estimate is 84 mW, which is 54 mW of macros (sign-off counts all 18 at 3 mW, because both uses share one macro name, although the FIFO macros are stated at 2 mW) and about 30 mW of logic and clock at 900 MHz with the workload's activity. That is 120 mA per rail, or 4.2 uA/um\ :sup:`2` on average. A macro draws 4.3 mA in 281 um\ :sup:`2`, 3.6 times the average density, and a double column draws 17 mA, which is why the M5 straps are closer over the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - budget (mV)
+     - estimate (mV)
+   * - M1 and M2 rails, between M5 straps 5.4 um apart
+     - 3
+     - below 0.2
+   * - M5 segments between M6 straps, with the macro columns
+     - 6
+     - 2.5
+   * - M6 between M7 straps 21.6 um apart
+     - 5
+     - 2
+   * - M7, M8 and vias to the M9 feed
+     - 7
+     - 4
+   * - total
+     - 21
+     - about 9
+
+These figures are hand estimates from the layer resistances of the kit, and the macro currents rest on the stated macro powers. The drops of the cluster and die levels add to this block's, so the block keeps its own drop at about half of its limit.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - sinks
+     - insertion delay (slow corner)
+     - skew
+   * - ``core_clk``
+     - about 15,700 registers and 16 macros
+     - 350 ps, within 10%
+     - 80 ps
+   * - ``half_clk``
+     - about 700 registers and 2 macros
+     - 420 ps, within 10%
+     - 80 ps
+   * - ``quarter_clk``
+     - about 450 registers
+     - 420 ps, within 10%
+     - 80 ps
+
+Insertion delays are measured from the ``core_clk`` port in ``func`` mode and from the ``scan_clk`` port in ``shift`` mode. The divided branches leave the core tree at their gates and get about 70 ps of extra delay after them. At every crossing path the launching and capturing flops (packer offered words, arbiter, grants, restart request, configuration registers, counter read registers) are kept within 80 ps of each other, and these flops are balanced by hand after the tree is built.
+
+The macros' clock pins are taken off the macro tree and hung on the register tree about 40 ps early (about 310 ps). This gives their inputs hold margin where the 50 ps hold of the macro Liberty would otherwise cost several delay cells per pin, and it costs only setup slack on the short address and write data paths. The clock tree is built with the wire set to M5 resistance and bounded skew. The project's scripts measure insertion delay, skew and clock slew on the final layout in both modes, per tree and at the crossing flops.
+
+Timing budgets
+--------------
+
+Crossings
+~~~~~~~~~
+
+Every crossing between ``core_clk``, ``half_clk`` and ``quarter_clk`` is a synchronous path timed in one ``core_clk`` period, 1,111 ps, at both corners. Because every divided edge is a core edge, the nearest capture edge after any launch is one core period away. A path launched at a core edge that is not a half edge (an offered word loaded in the cycle after a grant) reaches the next half edge after one core period, and a path launched at a half edge (a grant) is taken at the next core edge. The timing analysis takes this worst alignment for every crossing, and the RTL needs no more time, so no multicycle path is set. No false path is needed either, because the three clocks come from one root through one tree and every crossing is a real single-cycle path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - bits
+     - longest wire
+   * - offered word and valid
+     - packer (``core_clk``) to arbiter (``half_clk``)
+     - 129 per lane
+     - about 150 um
+   * - grant
+     - arbiter to packer
+     - 1 per lane
+     - about 150 um
+   * - restart request
+     - output stage to all lanes
+     - 1
+     - about 100 um
+   * - ``lanes_in_reset``
+     - core reset synchronizer to arbiter
+     - 1
+     - about 100 um
+   * - configuration
+     - debug registers (``quarter_clk``) to lanes and output stage
+     - about 170
+     - about 190 um
+   * - counter read
+     - lane read registers (``core_clk``) to slave (``quarter_clk``)
+     - 32 per lane
+     - about 190 um
+
+The tightest margin is at a capture on ``quarter_clk``, whose setup uncertainty is 133 ps. With 80 ps of skew, about 50 ps of clock to output and 30 ps of setup, 1,111 - 133 - 80 - 80 = 818 ps remain for logic and wire. The counter read path into ``quarter_clk`` crosses the die (about 190 um of buffered wire, about 200 ps) through a 32-bit eight-way select, and the configuration path into ``core_clk`` ends in the filter's two 32-bit range compares at F, about 150 ps of logic behind about 200 ps of wire. The offered word path (about 150 um) ends in the arbiter's AND-OR select, whose one-hot selects come from the word valid bits through the round-robin pick. Hold at a crossing sees at most 80 ps of skew and 8 ps of uncertainty.
+
+Dictionary compare
+~~~~~~~~~~~~~~~~~~
+
+The C cycle starts with the macro data at about 260 ps, including the derate and the early macro clock. The four-way bypass select adds about 60 ps, the 64-bit compare (XOR and a six-level reduction) about 150 ps, and the hit, victim and write-enable logic with the queue push and the U load about 80 ps. With 30 ps of setup that is about 580 ps, against 1,111 - 33 - 80 = 998 ps, so about 420 ps remain. This is an estimate on the typical-only macro Liberty.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the block's registers. A port on a divided clock is constrained against that clock as generated at its gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside
+     - left inside
+   * - retirement inputs
+     - ``core_clk``
+     - 600 ps
+     - 1,111 - 600 - 33 = 478 ps to the port register
+   * - ``div_sync``
+     - ``core_clk``
+     - 500 ps
+     - 578 ps to its register
+   * - ``trace_valid``, ``trace_data`` out
+     - ``half_clk``
+     - 1,000 ps
+     - 2,222 - 1,000 - 67 = 1,155 ps from the read-ahead register
+   * - ``trace_ready`` in
+     - ``half_clk``
+     - 1,000 ps
+     - 1,155 ps to the read-ahead control
+   * - AHB-Lite in and out
+     - ``quarter_clk``
+     - 1,800 ps
+     - 4,444 - 1,800 - 133 = 2,511 ps
+
+Minimum input delays and output hold budgets are 0 ps, so a port register needs only its own hold time, the 8 ps hold uncertainty and the skew of the port registers.
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+   * - lane (x 8): port 112, filter stage 120, skid entries 110 each, H, R, C, U and W 420, set-valid and MRU 256, record queue 4 x 90, formatter 90, packer words 253, access number, counts and counters 130
+     - about 1,960 at depth 2
+     - about 6,100 at depth 2
+   * - output stage (arbiter, FIFO control, read-ahead, sync words)
+     - about 700
+     - about 2,500
+   * - debug registers and timestamp
+     - about 450
+     - about 1,500
+   * - clocks and resets
+     - about 20
+     - about 50
+   * - total, planned before synthesis
+     - about 16,900
+     - about 53,000
+
+The size figure is the count of placed instances after placement and its repair, macros included and taps, endcaps, fill and decap left out. The clock trees and hold repair come on top and are reported beside it. Hold at the 18 macros' 1,440 driven inputs and on the shift paths is the largest of these, and the early macro clocks and the chain order along tree leaves reduce it.
+
+Each skid entry holds about 110 flops with their gate and select logic, about 225 cells, so each unit of ``SKID_DEPTH`` was planned to move the total by 8 x 225 = 1,800 cells. The first synthesis gave about 58,500 instances at depth 1 and 1,100 to 2,000 more for each further unit, so the table above was low by about 10%, and no depth brings the figure to 50,000. ``SKID_DEPTH`` is therefore 1, the depth nearest 50,000, and the planned size is corrected to about 58,500 instances from synthesis. The design is neither padded nor cut to reach a size. The synthesized counts are recorded with their runs.
+
+Protocol models
+---------------
+
+The word handoff between the packers and the output stage and the dictionary pipeline were model-checked before their RTL, with two Murphi models (``model/murphi``) run by ``make model`` outside CI. Each rule firing of a model is one ``core_clk`` edge, and a state with no successor is an error in both. Each model also holds constants that restore an earlier form of the design, and the run with ``--variants`` checks that every such form still gives a counterexample, so that the models keep the power to find these faults.
+
+Handoff model
+~~~~~~~~~~~~~
+
+The model has two lanes, a FIFO of two words, the phase counter, the core reset register, the trace reset pin with its two-flop synchronizer, the global and per-lane enables, the grant and restart request registers, sync word insertion and the trace port. A grant, a restart request or a consumption that arrives in a state that does not expect it is an error. The arbiter skips lanes in reset, as in the RTL. The model checks that every grant and every restart request is taken exactly once by a lane out of reset, that each lane's words leave the trace port in order with none repeated and none lost except to a reset, that the first word after a trace reset with tracing enabled is a sync word, that a closed word never waits at a half edge behind an empty offered register, and that from every state all words can leave the block. It explores about 114,000 states in about 30 s.
+
+It leaves out the records inside a word (the packer is reduced to empty, filling and closed), the sync interval count, the timestamp, the AHB-Lite slave (the debug domain is reduced to its enables, which may change at any half edge, a superset of the quarter edges), and more than one external event per core edge. Serial numbers of words are checker state and are kept relative to the last word sent, so the state stays finite.
+
+Dictionary model
+~~~~~~~~~~~~~~~~
+
+The model has two sets, two ways, values 0 to 2 (0 being the value of a set's first update), the set-valid and MRU flops, both way macros with an unknown value for a read of the address written at the same edge, H, R, C, U and W with their registered index matches, the credit rule, the four-entry queue with a formatter that may stall in any cycle, slots that carry an access, an access with a restart, a restart alone or counts alone, and the lane clock gate. A reference table is updated in issue order, and every compare must see the way 0 value and the hit or miss that it gives. It also checks that an unknown macro word never reaches a compare, that the queue never overflows, that H never stalls while at most one record is queued, that the table equals the reference whenever the pipeline is idle, and that the lane clock stops only with the pipeline empty. It explores about 1.2 million states in under two minutes with four threads. Sets are a symmetric type, so the two sets are explored once.
+
+It leaves out the hash (a set is chosen directly), more than three values, more than two sets, the skid and drops (a slot that cannot issue is offered again), the formatter's record lengths, the packer, and resets, which return the model to its start state apart from the macro contents, which set-valid hides.
+
+Decisions
+~~~~~~~~~
+
+Writing the models fixed these points, which the sections above state.
+
+* A restart slot compares against an empty set with MRU on way 0, not against the flops as they stand. With the flops, its victim and its first-update flag are wrong, and a later access reads an unknown macro word.
+* The W register is cancelled by the restart slot as it completes C, and U is left to write the macro.
+* The credit counts H as well as R. Counting R alone lets a burst of five slots overflow the four-entry queue while the formatter stalls.
+* The lanes take a grant or a restart request only in the cycle after a half edge, and the output stage drops both at the next half edge, so no acknowledgement is needed.
+* A lane word lost to a core reset is one that is neither in the FIFO nor already sent. A word granted just before the core reset is in the FIFO and is sent.
+* A disagreeing ``div_sync`` is allowed only after ``trace_rst_n`` and ``dbg_rst_n`` have been low for their minimum lengths (8 and 16 core cycles), when each reset has acted. The interface specification allows it as soon as both pins are low. Under that rule the model finds a grant and a restart request that no lane takes, and, with those two checks removed, a word that leaves the trace port twice.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample becomes a testbench sequence. The first three come from the design as it now stands or from its rules, and the rest from the earlier forms that the models keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - sequence
+     - must hold
+   * - ``div_sync`` while a trace reset is being synchronized
+     - a lane offers a word; ``trace_rst_n`` falls; at the next half edge the arbiter grants the word, ``trace_ready`` is high, and a disagreeing ``div_sync`` loads the counter at that edge; the next edge is again a half edge, so the lane never takes the grant and offers the word again after the reset
+     - no word is sent twice (the testbench drives ``div_sync`` only as the tightened rule allows, and a checker flags a disagreeing ``div_sync`` outside it)
+   * - disable with a lone access (review case S3)
+     - one access issues at the edge at which the lane's tracing falls, with no other traffic
+     - its record appears before the lane goes idle
+   * - disable as a word is offered (review case L2)
+     - a lane closes its last word at the edge at which ``TRACE_ENABLE`` falls, and the arbiter grants it at the next half edge
+     - the word is sent exactly once, also after tracing is enabled again
+   * - first update followed by zero (review case O1)
+     - a miss of value 1 in a fresh set, then an access of value 0 to the same set in the next cycle, and again with one idle cycle between
+     - the second access hits way 0
+   * - access one cycle after a restart (review case S2)
+     - a miss of value 1 in set A, then a restart on an access to set B in the next cycle, then value 1 to set A in the cycle after
+     - the third access misses against zero
+   * - restart on a used set
+     - a miss of value 1 in set A (MRU becomes way 1), then a restart on an access of value 1 to set A in the next cycle, then value 0 to set A
+     - the restart access misses with victim way 1, and the last access hits way 0
+   * - output stalled through a burst
+     - the formatter stalls while five slots issue in six cycles
+     - no record is lost, and H stalls instead
+   * - single lane at full rate (review case S4)
+     - one lane closes a full word in every ``half_clk`` cycle, each at the core edge between two half edges
+     - one word per half cycle at the trace port
+
+Results
+-------
+
+Results of synthesis, layout and sign-off are recorded in runs/, in its table of runs and one record per run that decided something. This document states the design and its estimates only.
