@@ -233,7 +233,7 @@ Flow control and drops
 
 A lane looks up one traced access per ``core_clk`` cycle. Its records leave the lane at one per ``core_clk`` cycle, and the trace port moves one word per ``half_clk`` cycle while ``trace_ready`` is high. When the output cannot keep up, the lane's dictionary stops issuing, and the traced accesses that follow wait in the lane's skid buffer. The skid holds ``SKID_DEPTH`` accesses (1 in this build, set from the cell count of the first synthesis; 1 to 4 are accepted). While it is full, each further traced access is dropped and counted in the drop count, which is sent as record 4 with the next traced access or, without one, in the first cycle in which the skid is empty. A filter count is sent with the next traced access, or alone in the first cycle in which no access is filtered and the skid is empty, so a long run of filtered accesses gives one record 5 per 65535 accesses. An access that is dropped never reaches the dictionary, so a decoder's table stays equal to the lane's.
 
-While the output is stalled, a lane holds, beyond its skid: one word waiting for the arbiter, its open word, one record in the formatter and four records in its record queue. The output stage holds 130 words: 128 in the trace FIFO and two in the trace port registers.
+While the output is stalled, a lane holds, beyond its skid: one word waiting for the arbiter, its open word, one group in the formatter and the groups of four accesses in its record queue. The output stage holds 130 words: 128 in the trace FIFO and two in the trace port registers.
 
 Trace port
 ----------
