@@ -49,3 +49,24 @@ eqcheck: $(EQ_NETLIST)
 	    tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -E 'Verdict' run.log; exit $$status
+
+# a layout netlist against the synthesized one, register by register: placement repair
+# only sizes and buffers, so the proof is short, and with the proof above it ties the
+# layout to the RTL
+EQ_LAYOUT_NETLIST ?= $(BUILD)/layout/6_place.v
+EQ_LAYOUT_DIR := $(BUILD)/eqcheck_layout
+EQ_LIBERTY_LIST = $(call quoted_list,$(EQ_LIBERTY))
+
+.PHONY: eqcheck-layout
+eqcheck-layout: $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQ_LAYOUT_DIR)
+	mkdir -p $(EQ_LAYOUT_DIR)/inputs
+	python3 tools/remove_port.py $(SYNTH_NETLIST) $(EQ_LAYOUT_DIR)/inputs/golden.v $(TOP) scan_out
+	python3 tools/remove_port.py $(EQ_LAYOUT_NETLIST) $(EQ_LAYOUT_DIR)/inputs/candidate.v $(TOP) scan_out
+	printf '%s\n' "input_paths: ['inputs/golden.v', 'inputs/candidate.v']" \
+	    "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(EQ_LIBERTY_LIST)]" "registers: paired" "clock: ['core_clk', 'scan_clk']" \
+	    "constants: {scan_en: 0}" "control_rule: off" "threads: $(SYNTH_THREADS)" "budget_wall_s: 1200" \
+	    "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(EQ_LAYOUT_DIR)/job.yaml
+	cd $$(realpath $(EQ_LAYOUT_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -E 'Verdict' run.log; exit $$status
