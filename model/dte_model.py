@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 LANES = 8
 SETS = 128
 NIBBLES_PER_WORD = 31
+SKID_DEPTH = 1
 SYNC_TAG = 8
 COUNT_MAX = 0xFFFF
 NUMBER_MODULUS = 1 << 48
@@ -187,10 +188,14 @@ class Packer:
         self.open = []
         self.words = []
 
-    def append(self, nibbles):
-        if len(self.open) + len(nibbles) > NIBBLES_PER_WORD:
+    def place(self, group):
+        """Place the records of one group, each given as its nibbles."""
+        length = sum(len(nibbles) for nibbles in group)
+        assert 0 < length <= NIBBLES_PER_WORD
+        if len(self.open) + length > NIBBLES_PER_WORD:
             self.close()
-        self.open.extend(nibbles)
+        for nibbles in group:
+            self.open.extend(nibbles)
 
     def close(self):
         if self.open:
@@ -285,6 +290,8 @@ class Access:
     data: int
     # lost at a full skid; has no effect on an access that is not traced
     dropped: bool = False
+    # the skid holds no slot in this access's cycle; read only for a filtered access
+    skid_empty: bool = True
 
     @property
     def value(self):
@@ -312,6 +319,7 @@ class Lane:
         self.table = Dictionary()
         self.packer = Packer(core)
         self.log = []
+        self.groups = []
         self.values = []
         self._clear(first_number)
 
@@ -333,30 +341,69 @@ class Lane:
     def records(self):
         return [entry.record for entry in self.log]
 
-    def _emit(self, record, number=None):
-        self.log.append(LogEntry(record, number))
-        self.packer.append(record.nibbles())
+    def _place(self, entries):
+        if not entries:
+            return
+        nibbles = [entry.record.nibbles() for entry in entries]
 
-    def _emit_counts(self):
+        # only a restart with a miss of more than 18 nibbles is longer than a
+        # word, and its two records then go as two groups
+        if sum(len(part) for part in nibbles) > NIBBLES_PER_WORD:
+            for entry in entries:
+                self._place([entry])
+            return
+
+        self.log.extend(entries)
+        self.groups.append(entries)
+        self.packer.place(nibbles)
+
+    def _take_counts(self, filters=True):
+        entries = []
         if self.drop_count:
-            self._emit(DropRecord(self.drop_count))
-        if self.filter_count:
-            self._emit(FilterRecord(self.filter_count))
+            entries.append(LogEntry(DropRecord(self.drop_count), None))
+        if filters and self.filter_count:
+            entries.append(LogEntry(FilterRecord(self.filter_count), None))
         self.drop_count = 0
-        self.filter_count = 0
+        if filters:
+            self.filter_count = 0
+        return entries
 
-    def _emit_restart(self, number):
+    def _take_restart(self, number):
         self.table.clear()
         self.restart_pending = False
         self.drop_count = 0
         self.filter_count = 0
-        self._emit(RestartRecord(number), number)
+        return [LogEntry(RestartRecord(number), number)]
 
     def _request_restart(self):
         # requests that arrive while a restart waits give one record
         self.restart_pending = True
         self.drop_count = 0
         self.filter_count = 0
+
+    def _filtered(self, number, skid_empty):
+        # a cycle with a filtered access and an empty skid is an idle issue slot
+        # for a waiting restart, which then accounts for this access by its number
+        if self.restart_pending:
+            if skid_empty:
+                self._place(self._take_restart((number + 1) % NUMBER_MODULUS))
+            return
+
+        # a filter count held at its maximum behind a busy skid leaves before this access is counted
+        if skid_empty and self.filter_count == COUNT_MAX:
+            self._place(self._take_counts())
+        if self.filter_count == COUNT_MAX:
+            self._request_restart()
+            return
+        self.filter_count += 1
+
+        # the filter count is held while filtered accesses keep arriving, unless
+        # it reaches its maximum, and a drop count leaves alone
+        if skid_empty:
+            if self.filter_count == COUNT_MAX:
+                self._place(self._take_counts())
+            elif self.drop_count:
+                self._place(self._take_counts(filters=False))
 
     # events
 
@@ -370,11 +417,7 @@ class Lane:
         # counts are held while a restart waits, and a count that would pass its
         # maximum turns into a restart that accounts for the access by its number
         if not self.config.passes(access):
-            if not self.restart_pending:
-                if self.filter_count == COUNT_MAX:
-                    self._request_restart()
-                else:
-                    self.filter_count += 1
+            self._filtered(number, access.skid_empty)
             return number
 
         if access.dropped:
@@ -387,9 +430,9 @@ class Lane:
             return number
 
         if self.restart_pending:
-            self._emit_restart(number)
+            group = self._take_restart(number)
         else:
-            self._emit_counts()
+            group = self._take_counts()
 
         value = access.value
         way, way0 = self.table.look_up(access.index, value)
@@ -399,20 +442,21 @@ class Lane:
         else:
             self.hits = (self.hits + 1) % COUNTER_MODULUS
             record = HitRecord(way)
-        self._emit(record, number)
+        group.append(LogEntry(record, number))
+        self._place(group)
         self.values.append((number, value))
         return number
 
     def flush(self):
-        """Idle issue slot: a waiting restart or the pending counts go out alone."""
+        """Cycle without an access and with the skid empty: a waiting restart or the counts go out alone."""
         if not self.config.enable:
             return
 
         # a restart sent alone carries the number that the next access will get
         if self.restart_pending:
-            self._emit_restart(self.number)
+            self._place(self._take_restart(self.number))
         else:
-            self._emit_counts()
+            self._place(self._take_counts())
 
     def restart(self):
         """Restart requested by a sync word."""
@@ -429,7 +473,7 @@ class Lane:
             # counts go out before the word closes, and a waiting restart is
             # dropped because enabling again requests a new one
             if not self.restart_pending:
-                self._emit_counts()
+                self._place(self._take_counts())
             self.restart_pending = False
             self.packer.close()
         self.config = config

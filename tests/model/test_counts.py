@@ -10,8 +10,12 @@ def load(data=0x5, pc=0x10, addr=0x1000, dropped=False):
     return Access(type=0, size=3, pc=pc, addr=addr, data=data, dropped=dropped)
 
 
-def store(data=0x5, pc=0x10, addr=0x1000, dropped=False):
-    return Access(type=1, size=3, pc=pc, addr=addr, data=data, dropped=dropped)
+def store(data=0x5, pc=0x10, addr=0x1000, dropped=False, skid_empty=True):
+    return Access(type=1, size=3, pc=pc, addr=addr, data=data, dropped=dropped, skid_empty=skid_empty)
+
+
+def busy_store():
+    return store(skid_empty=False)
 
 
 def started(config=ENABLED):
@@ -22,11 +26,33 @@ def started(config=ENABLED):
 
 def test_drop_and_filter_counts_ride_with_next_access():
     lane = started(LaneConfig(enable=True, trace_stores=False))
-    for access in [load(dropped=True), store(), load(dropped=True), store(), load(dropped=True), load()]:
+    for access in [load(dropped=True), busy_store(), load(dropped=True), busy_store(), load(dropped=True), load()]:
         lane.access(access)
     assert lane.log[2:] == [LogEntry(DropRecord(3), None), LogEntry(FilterRecord(2), None), LogEntry(HitRecord(1), 6)]
+    assert lane.groups[-1] == lane.log[2:]
     assert lane.drops == 3
     assert lane.traced == 2
+
+
+def test_filter_count_held_while_filtered_accesses_arrive():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    for _ in range(4):
+        lane.access(store())
+    assert len(lane.records) == 2
+    lane.flush()
+    assert lane.groups[-1] == [LogEntry(FilterRecord(4), None)]
+
+
+def test_drop_count_leaves_alone_at_filtered_access_with_empty_skid():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    lane.access(busy_store())
+    lane.access(load(dropped=True))
+    lane.access(load(dropped=True))
+    lane.access(store())
+    assert lane.groups[-1] == [LogEntry(DropRecord(2), None)]
+    lane.access(store())
+    lane.access(load())
+    assert lane.groups[-1] == [LogEntry(FilterRecord(3), None), LogEntry(HitRecord(1), 6)]
 
 
 def test_dropped_flag_on_filtered_access_is_ignored():
@@ -92,12 +118,22 @@ def test_disabled_accesses_are_numbered_not_counted():
 
 def test_restart_number_skips_uncounted_accesses():
     lane = Lane(0, LaneConfig(enable=True, trace_stores=False))
-    lane.access(store())
+    lane.access(busy_store())
     lane.access(load(dropped=True))
-    lane.access(store())
+    lane.access(busy_store())
     lane.access(load())
     assert lane.log[0].record == RestartRecord(3)
+    assert lane.groups[0] == lane.log
     assert lane.drops == 1
+
+
+def test_restart_leaves_alone_at_filtered_access_with_empty_skid():
+    lane = Lane(0, LaneConfig(enable=True, trace_stores=False))
+    lane.access(busy_store())
+    lane.access(store())
+    lane.access(store())
+    lane.access(load())
+    assert lane.groups == [[LogEntry(RestartRecord(2), 2)], [LogEntry(FilterRecord(1), None), LogEntry(MissRecord(5), 3)]]
 
 
 def test_restart_alone_takes_next_number():
@@ -188,13 +224,45 @@ def test_filter_count_at_maximum_is_exact():
     assert lane.records[2:] == [FilterRecord(COUNT_MAX), HitRecord(1)]
 
 
-def test_filter_count_overflow_restarts():
+def test_filter_count_overflow_behind_busy_skid_restarts():
     lane = started(LaneConfig(enable=True, trace_stores=False))
     lane.access(load(dropped=True))
     for _ in range(COUNT_MAX + 1):
-        lane.access(store())
+        lane.access(busy_store())
     lane.flush()
     assert lane.records[2:] == [RestartRecord(COUNT_MAX + 3)]
+
+
+def test_long_filtered_run_sends_one_count_per_maximum():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    for _ in range(2 * COUNT_MAX + 3):
+        lane.access(store())
+    lane.access(load())
+    assert lane.groups[1:] == [
+        [LogEntry(FilterRecord(COUNT_MAX), None)],
+        [LogEntry(FilterRecord(COUNT_MAX), None)],
+        [LogEntry(FilterRecord(3), None), LogEntry(HitRecord(1), 2 * COUNT_MAX + 4)],
+    ]
+
+
+def test_count_at_maximum_leaves_with_pending_drops():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    lane.access(load(dropped=True))
+    for _ in range(COUNT_MAX - 1):
+        lane.access(busy_store())
+    lane.access(store())
+    assert lane.groups[-1] == [LogEntry(DropRecord(1), None), LogEntry(FilterRecord(COUNT_MAX), None)]
+
+
+def test_held_maximum_leaves_when_skid_empties():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    for _ in range(COUNT_MAX):
+        lane.access(busy_store())
+    assert lane.filter_count == COUNT_MAX
+    lane.access(store())
+    assert lane.groups[-1] == [LogEntry(FilterRecord(COUNT_MAX), None)]
+    assert lane.filter_count == 1
+    assert not lane.restart_pending
 
 
 def test_count_at_maximum_flushed_before_overflow():

@@ -3,7 +3,7 @@ from collections import Counter
 import pytest
 
 from dte_model import (
-    LANES, NIBBLES_PER_WORD, DropRecord, FilterRecord, Decoder, RestartRecord,
+    LANES, NIBBLES_PER_WORD, DropRecord, FilterRecord, Decoder, MissRecord, RestartRecord,
     sequence_lookup, split_records, word_nibbles, word_tag,
 )
 from traffic import generate
@@ -38,6 +38,23 @@ def test_words_match_records(traffic):
             used = sum(len(record.nibbles()) for record in split_records(word))
             assert used <= NIBBLES_PER_WORD
             assert word_nibbles(word)[used:] == [0] * (NIBBLES_PER_WORD - used)
+
+
+def test_groups_stay_in_one_word(traffic):
+    cluster, _, _ = traffic
+    splits = 0
+    for lane in cluster.lanes:
+        word_of_record = [number for number, word in enumerate(lane.words) for _ in split_records(word)]
+        position = 0
+        for group in lane.groups:
+            assert sum(len(entry.record.nibbles()) for entry in group) <= NIBBLES_PER_WORD
+            assert len(set(word_of_record[position:position + len(group)])) == 1
+            position += len(group)
+        for first, second in zip(lane.groups, lane.groups[1:]):
+            if [type(entry.record) for entry in first] == [RestartRecord] and isinstance(second[0].record, MissRecord):
+                splits += first[0].number == second[0].number
+        assert position == len(lane.log)
+    assert splits > 0
 
 
 def test_trace_holds_every_lane_word_in_order(traffic):

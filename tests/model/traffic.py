@@ -1,7 +1,8 @@
 import random
+from dataclasses import replace
 
 from dte_model import (
-    LANES, Access, Cluster, HitRecord, MissRecord, RestartRecord, split_records, word_tag,
+    LANES, SKID_DEPTH, Access, Cluster, HitRecord, MissRecord, RestartRecord, split_records, word_tag,
 )
 
 
@@ -16,6 +17,7 @@ def generate(seed, cycles, sync_interval=64, reconfigure=True):
     for _ in range(12):
         values.append(sum(rng.randrange(1, 256) << (8 * byte) for byte in rng.sample(range(8), rng.randrange(1, 9))))
     stalled = [False] * LANES
+    waiting = [0] * LANES
     cluster.configure(0xFF01)
 
     for _ in range(cycles):
@@ -29,6 +31,7 @@ def generate(seed, cycles, sync_interval=64, reconfigure=True):
         for core, lane in enumerate(cluster.lanes):
             if rng.random() < (0.1 if stalled[core] else 0.02):
                 stalled[core] = not stalled[core]
+                waiting[core] = 0
             if rng.random() < 0.75:
                 access = Access(
                     type=rng.randrange(2),
@@ -36,8 +39,15 @@ def generate(seed, cycles, sync_interval=64, reconfigure=True):
                     pc=rng.choice(pcs),
                     addr=rng.randrange(0x4000),
                     data=rng.choice(values) ^ (rng.getrandbits(64) if rng.random() < 0.05 else 0),
-                    dropped=stalled[core],
                 )
+
+                # a stalled lane's skid takes SKID_DEPTH traced accesses and drops the
+                # rest, and it empties when the stall ends
+                traced = lane.config.enable and lane.config.passes(access)
+                dropped = stalled[core] and traced and waiting[core] == SKID_DEPTH
+                access = replace(access, dropped=dropped, skid_empty=waiting[core] == 0)
+                if stalled[core] and traced and not dropped:
+                    waiting[core] += 1
                 instructions[core].append((access.pc, access.size))
                 accesses[core].append(access)
                 lane.access(access)
