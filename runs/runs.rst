@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one build of the whole design at full size. Slack is the worst at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, before the clock tree, so clocks are ideal and hold is not yet meaningful. Area is the standard-cell area in um2 without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core_clk (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - instances
+     - area (um2)
+   * - r01
+     - 1333feb
+     - synthesis, ``SKID_DEPTH`` 1 to 4
+     - met by the synthesis estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58,496 to 63,619
+     - 13,848 (depth 1)
+   * - r02
+     - 28c0d93
+     - placement and repair
+     - +43.9
+     - 0
+     - not timed
+     - 0 (global route estimate)
+     - not run
+     - 62,090
+     - see r02
+
+Records of the runs that decided something are beside this file: ``r01_size.rst`` and ``r02_first_placement.rst``.
