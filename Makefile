@@ -1,0 +1,34 @@
+BUILD ?= build
+TOP := cobh_dte
+RTL_FILES := $(shell cat rtl/files.f)
+SIM_MODELS := $(shell cat rtl/sim/files.f)
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all
+all: place
+
+include tools/sim.mk
+include tools/synth.mk
+include tools/layout.mk
+
+# sign-off command, each use with its own output folder
+SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci model model-test signoff-function signoff-early
+
+model-test:
+	python3 -m pytest -q tests/model
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh --variants
+
+signoff-function:
+	$(SIGNOFF) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+signoff-early: $(LAYOUT_DIR)/6_place.odb
+	$(SIGNOFF) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
+
+ci: model-test signoff-function place eqcheck eqcheck-layout signoff-early plan-check plan-check-bad
