@@ -61,66 +61,87 @@ module dte_format
         end
     end
 
-    // records still owed by the head entry
-    logic lead_sent;
-    logic filter_sent;
-    logic want_restart;
-    logic want_drop;
-    logic want_filter;
-    logic emit_restart;
-    logic emit_drop;
-    logic emit_filter;
+    // records of the head entry
+    // a restart ahead of an eight-byte miss would need 32 nibbles, so that
+    // restart goes out alone and the miss follows in the next group
+    logic restart_sent;
+    logic has_drop;
+    logic has_filter;
+    logic lead_restart;
+    logic split;
     logic emit_access;
     logic emit_any;
-    logic last;
     logic advance;
 
-    assign want_restart = entry.restart & ~lead_sent;
-    assign want_drop = ~entry.restart & (entry.count_field[15:0] != 16'd0) & ~lead_sent;
-    assign want_filter = ~entry.restart & (entry.count_field[31:16] != 16'd0) & ~filter_sent;
-
-    assign emit_restart = want_restart;
-    assign emit_drop = want_drop;
-    assign emit_filter = want_filter & ~want_drop;
-    assign emit_access = entry.access & ~want_restart & ~want_drop & ~want_filter;
-    assign emit_any = emit_restart | emit_drop | emit_filter | emit_access;
-    assign last = ~(emit_drop & want_filter) & (emit_access | ~entry.access);
+    assign has_drop = ~entry.restart & (entry.count_field[15:0] != 16'd0);
+    assign has_filter = ~entry.restart & (entry.count_field[31:16] != 16'd0);
+    assign lead_restart = entry.restart & ~restart_sent;
+    assign split = lead_restart & entry.access & ~entry.hit & (&mask);
+    assign emit_access = entry.access & ~split;
+    assign emit_any = lead_restart | has_drop | has_filter | emit_access;
 
     assign advance = ~record_valid | record_ready;
-    assign entry_pop = entry_valid & advance & last;
+    assign entry_pop = entry_valid & advance & ~split;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
-            lead_sent <= 1'b0;
-            filter_sent <= 1'b0;
-        end else if (entry_valid && advance) begin
-            lead_sent <= ~last & (lead_sent | emit_restart | emit_drop);
-            filter_sent <= ~last & (filter_sent | emit_filter);
+        if (reset)
+            restart_sent <= 1'b0;
+        else if (entry_valid && advance)
+            restart_sent <= split;
+    end
+
+    // restart, or drop then filter, from nibble 0
+    logic [51:0] lead;
+    logic [3:0]  lead_length;
+
+    always_comb begin
+        lead = '0;
+        lead_length = 4'd0;
+        if (lead_restart) begin
+            lead = {entry.count_field, CODE_RESTART};
+            lead_length = 4'd13;
+        end else if (has_drop && has_filter) begin
+            lead[39:0] = {entry.count_field[31:16], CODE_FILTER, entry.count_field[15:0], CODE_DROP};
+            lead_length = 4'd10;
+        end else if (has_drop) begin
+            lead[19:0] = {entry.count_field[15:0], CODE_DROP};
+            lead_length = 4'd5;
+        end else if (has_filter) begin
+            lead[19:0] = {entry.count_field[31:16], CODE_FILTER};
+            lead_length = 4'd5;
         end
     end
 
-    // next record
-    record_t next_record;
+    // hit or miss
+    logic [4*MISS_NIBBLES-1:0] access_record;
+    logic [4:0]                access_length;
 
     always_comb begin
-        next_record.length = 5'd0;
-        next_record.nibbles = '0;
-        if (emit_restart) begin
-            next_record.length = 5'd13;
-            next_record.nibbles[51:0] = {entry.count_field, CODE_RESTART};
-        end else if (emit_drop) begin
-            next_record.length = 5'd5;
-            next_record.nibbles[19:0] = {entry.count_field[15:0], CODE_DROP};
-        end else if (emit_filter) begin
-            next_record.length = 5'd5;
-            next_record.nibbles[19:0] = {entry.count_field[31:16], CODE_FILTER};
-        end else if (entry.hit) begin
-            next_record.length = 5'd1;
-            next_record.nibbles[3:0] = entry.hit_way ? CODE_HIT1 : CODE_HIT0;
-        end else begin
-            next_record.length = {byte_count_plus_one, 1'b1};
-            next_record.nibbles = {packed_bytes, mask, CODE_MISS};
+        access_record = '0;
+        access_length = 5'd0;
+        if (emit_access && entry.hit) begin
+            access_record[3:0] = entry.hit_way ? CODE_HIT1 : CODE_HIT0;
+            access_length = 5'd1;
+        end else if (emit_access) begin
+            access_record = {packed_bytes, mask, CODE_MISS};
+            access_length = {byte_count_plus_one, 1'b1};
         end
+    end
+
+    // group
+    // behind a restart the miss has at most seven bytes, so its top two nibbles are zero
+    record_t      next_record;
+    logic [123:0] placed;
+
+    always_comb begin
+        case (lead_length)
+            4'd5:    placed = {28'd0, access_record, 20'd0};
+            4'd10:   placed = {8'd0, access_record, 40'd0};
+            4'd13:   placed = {access_record[71:0], 52'd0};
+            default: placed = {48'd0, access_record};
+        endcase
+        next_record.nibbles = placed | 124'(lead);
+        next_record.length = 5'(lead_length) + access_length;
     end
 
     // record register

@@ -260,6 +260,8 @@ module dte_ingress
 
     assign drop_pulse = dropped;
     assign pending = f_traced | f_filtered | ~skid_empty | counts_pending | restart_pending;
-    assign busy = p_valid | f_valid | pending;
+    // enable_f keeps the lane clock for one edge after tracing is disabled, so
+    // that the next enable is seen as a rise and restarts the lane
+    assign busy = p_valid | f_valid | pending | enable_f;
 
 endmodule

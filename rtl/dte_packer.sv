@@ -127,6 +127,6 @@ module dte_packer
     assign busy = ~open_empty | word_valid;
 
     grant_without_word: assert property (@(posedge clk) (reset !== 1'b0) || !grant_taken || word_valid);
-    record_overflow: assert property (@(posedge clk) (reset !== 1'b0) || !take || (record.length != 5'd0 && record.length <= 5'(RECORD_NIBBLES)));
+    empty_group: assert property (@(posedge clk) (reset !== 1'b0) || !take || record.length != 5'd0);
 
 endmodule

@@ -2,7 +2,7 @@ package dte_pkg;
 
     localparam int LANES = 8;
     localparam int WORD_NIBBLES = 31;
-    localparam int RECORD_NIBBLES = 19;
+    localparam int MISS_NIBBLES = 19;
     localparam int SYNC_TAG = 8;
 
     // record codes
@@ -36,10 +36,10 @@ package dte_pkg;
         logic [47:0] count_field;
     } result_t;
 
-    // one record, nibble 0 in bits 3:0
+    // the records of one queue entry, nibble 0 in bits 3:0, at most one word
     typedef struct packed {
-        logic [4:0]  length;
-        logic [75:0] nibbles;
+        logic [4:0]   length;
+        logic [123:0] nibbles;
     } record_t;
 
 endpackage
