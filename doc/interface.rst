@@ -226,7 +226,7 @@ The output stage inserts a sync word when ``TRACE_ENABLE`` rises, after ``trace_
 
 A lane restarts when ``core_rst_n`` ends, when its tracing becomes enabled, when a sync word is inserted, and when a count overflows. A decoder can start at any restart record of a lane. A decoder that starts at a sync word ignores each lane's records until that lane's next restart record; records of a lane may still precede its restart in words after the sync word. Because words can be lost at a ``trace_rst_n`` without a mark, a decoder treats every sync word in the same way, and resumes each lane at its next restart record.
 
-Restart requests that arrive while a lane's restart still waits give one restart record. A restart sent without an access carries the number that the next access will get. A lane whose tracing is disabled ignores sync words. The ``SYNC_INTERVAL`` count starts again at every sync word.
+Restart requests that arrive while a lane's restart still waits give one restart record. A restart sent without an access carries the number that the next access will get. A lane whose tracing is disabled ignores sync words. The ``SYNC_INTERVAL`` count starts again at every sync word. Each sync word makes every enabled lane send a word that holds its restart record, so a ``SYNC_INTERVAL`` at or below the number of enabled lanes lets those words alone call the next sync word, and the trace never becomes idle; an interval of 16 or more avoids this.
 
 Flow control and drops
 ----------------------

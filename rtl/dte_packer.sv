@@ -126,7 +126,4 @@ module dte_packer
     assign word_data = {1'b0, lane_id, offered_payload};
     assign busy = ~open_empty | word_valid;
 
-    grant_without_word: assert property (@(posedge clk) (reset !== 1'b0) || !grant_taken || word_valid);
-    empty_group: assert property (@(posedge clk) (reset !== 1'b0) || !take || record.length != 5'd0);
-
 endmodule

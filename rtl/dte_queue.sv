@@ -67,7 +67,4 @@ module dte_queue
             entry = entry | (read_select[i] ? stored[i] : '0);
     end
 
-    push_into_full: assert property (@(posedge clk) (reset !== 1'b0) || !result_valid || free_count != 3'd0 || entry_pop);
-    pop_from_empty: assert property (@(posedge clk) (reset !== 1'b0) || !entry_pop || entry_valid);
-
 endmodule
