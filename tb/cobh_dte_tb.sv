@@ -191,7 +191,7 @@ module cobh_dte_tb;
   // the cluster divide-by-4 wraps at edges where (edge - div_phase) % 4 is zero
   int div_phase = 0;
   bit div_pulses = 1;
-  longint phase_checks_from = 24;
+  longint phase_checks_from = NEVER;
 
   function automatic bit is_quarter(longint at_edge);
     return ((at_edge + 64 - div_phase) % 4) == 0;
@@ -221,6 +221,36 @@ module cobh_dte_tb;
       count += is_quarter(e);
     return count;
   endfunction
+
+  // a div_sync that disagrees with the block's phase is allowed only after trace_rst_n has been low for
+  // 8 cycles and dbg_rst_n for 16, both still low. A pin changes between edges, so that needs 9 and 17
+  // low samples. The driver keeps to this, and the check below flags any other disagreeing pulse.
+  int     block_phase = -1;
+  longint div_edge = 0;
+  longint trace_low_samples = 0;
+  longint dbg_low_samples = 0;
+
+  function automatic bit div_window(longint trace_samples, longint dbg_samples);
+    return trace_samples > 8 && dbg_samples > 16;
+  endfunction
+
+  function automatic bit div_window_next();
+    return div_window(trace_rst_n === 1'b0 ? trace_low_samples + 1 : 0, dbg_rst_n === 1'b0 ? dbg_low_samples + 1 : 0);
+  endfunction
+
+  always @(posedge core_clk) begin
+    div_edge++;
+    trace_low_samples = trace_rst_n === 1'b0 ? trace_low_samples + 1 : 0;
+    dbg_low_samples = dbg_rst_n === 1'b0 ? dbg_low_samples + 1 : 0;
+    if (div_sync === 1'b1) begin
+      if (block_phase != int'(div_edge % 4) && !div_window(trace_low_samples, dbg_low_samples))
+        fail($sformatf("div_sync at core edge %0d disagrees with the divider phase (%0s) while trace_rst_n has been low for %0d edges and dbg_rst_n for %0d",
+                       div_edge, block_phase < 0 ? "not yet loaded" : $sformatf("wrap at edges %0d mod 4", block_phase),
+                       trace_low_samples, dbg_low_samples));
+      block_phase = int'(div_edge % 4);
+    end else if (div_sync !== 1'b0)
+      fail($sformatf("div_sync unknown at core edge %0d", div_edge));
+  end
 
   task automatic step();
     @(posedge core_clk);
@@ -297,6 +327,7 @@ module cobh_dte_tb;
   longint      dbg_fall_edge = 0;
   longint      dbg_accept_from = NEVER;
   longint      last_write_edge = -100;
+  bit [11:0]   last_write_word = 0;
   bit          expect_sync_first = 0;
   int          late_start_sync = 3;
   bit          late_armed = 0;
@@ -312,28 +343,28 @@ module cobh_dte_tb;
     end
   endfunction
 
-  // timestamp model
+  // timestamp model: the value held after core edge e is ts_at(e), give or take the slacks
   bit        ts_known = 0;
   longint    ts_ref_edge = 0;
   bit [63:0] ts_ref_value = 0;
   int        ts_slack_low = 0;
   int        ts_slack_high = 0;
-  bit        ts_high_exact = 0;
   bit [63:0] sync_floor = 0;
+  bit        stale_sync_allowed = 0;
   bit        stale_active = 1;
   bit [63:0] stale_floor = 0;
   bit [63:0] stale_max = 64'hFFFF_FFFF_FFFF_FFFF;
 
+  function automatic bit [63:0] ts_at(longint at_edge);
+    return ts_ref_value + quarters_between(ts_ref_edge, at_edge);
+  endfunction
+
   function automatic bit [63:0] ts_low_bound(longint at_edge);
-    return ts_ref_value + quarters_between(ts_ref_edge, at_edge) - ts_slack_low - 1;
+    return ts_at(at_edge) - ts_slack_low;
   endfunction
 
   function automatic bit [63:0] ts_high_bound(longint at_edge);
-    return ts_ref_value + quarters_between(ts_ref_edge, at_edge) + ts_slack_high;
-  endfunction
-
-  function automatic bit [63:0] ts_middle(longint at_edge);
-    return ts_ref_value + quarters_between(ts_ref_edge, at_edge);
+    return ts_at(at_edge) + ts_slack_high;
   endfunction
 
   // traffic
@@ -499,6 +530,7 @@ module cobh_dte_tb;
     entry.classes = history.classes(lane, at_edge, access.store, access.address);
     entry.outcome = PENDING;
     entry.hit = 0;
+    entry.code = 0;
     if (verbose && lane == verbose_lane)
       $display("access lane %0d number %0d edge %0d set %0d value %016h classes %0d", lane, logs[lane].entry.size(),
                at_edge, entry.index, entry.value, entry.classes);
@@ -526,7 +558,9 @@ module cobh_dte_tb;
     longint  next = edge_count + 1;
     script_t access;
     bit      valid;
-    div_sync = div_pulses && is_quarter(next);
+    div_sync = div_pulses && is_quarter(next) && (block_phase == int'(next % 4) || div_window_next());
+    if (div_sync && block_phase != int'(next % 4))
+      phase_checks_from = next + 4;
     for (int lane = 0; lane < 8; lane++) begin
       valid = 0;
       if (script[lane].size() > 0 && script[lane][0].at_edge <= next) begin
@@ -585,6 +619,8 @@ module cobh_dte_tb;
   bit           capture_on = 0;
   int           capture_lane [$];
   int           capture_lookups [$];
+  string        capture_codes [$];
+  bit [123:0]   capture_payload [$];
 
   function automatic void deliver(int lane, int code, longint number, bit [7:0] mask, bit [63:0] diff,
                                   longint count, int nibble);
@@ -607,12 +643,15 @@ module cobh_dte_tb;
     longint    count;
     longint    number;
     int        position;
+    string     codes = "";
     for (int i = 0; i < 31; i++)
       nibble[i] = payload[4 * i +: 4];
     if (nibble[0] == 0)
       fail($sformatf("lane %0d word without a record: 0x%031h", lane, payload));
     while (j < 31) begin
       code = nibble[j];
+      if (code != 0)
+        codes = {codes, codes == "" ? "" : " ", $sformatf("%0d", code)};
       case (code)
         0: begin
           for (int i = j + 1; i < 31; i++)
@@ -682,6 +721,8 @@ module cobh_dte_tb;
     if (capture_on) begin
       capture_lane.push_back(lane);
       capture_lookups.push_back(lookups);
+      capture_codes.push_back(codes);
+      capture_payload.push_back(payload);
     end
   endfunction
 
@@ -718,6 +759,8 @@ module cobh_dte_tb;
     if (capture_on) begin
       capture_lane.push_back(8);
       capture_lookups.push_back(0);
+      capture_codes.push_back("");
+      capture_payload.push_back(0);
     end
     if (sync_count == late_start_sync)
       late_armed = 1;
@@ -727,6 +770,14 @@ module cobh_dte_tb;
     words_seen++;
     if (at_edge >= rate_from && at_edge < rate_to)
       rate_words++;
+    // after power-up, a trace reset that ends before dbg_rst_n may let one sync word out with any timestamp
+    if (stale_sync_allowed) begin
+      stale_sync_allowed = 0;
+      if (data[127:124] === 4'd8 && data[123:64] === 60'd0) begin
+        $display("sync word with timestamp 0x%016h before the first enable after power-up", data[63:0]);
+        return;
+      end
+    end
     if ($isunknown(data)) begin
       fail($sformatf("trace word with unknown bits: %032h", data));
       return;
@@ -864,7 +915,8 @@ module cobh_dte_tb;
     bit [31:0] strobe;
     bit [31:0] merged;
     bit        was_enabled;
-    bit [63:0] middle;
+    bit [63:0] held;
+    bit        high_known;
     strobe = lane_mask(address[1:0], size);
     merged = (register_value(address) & ~strobe) | (wdata & strobe);
     was_enabled = reg_control[0];
@@ -876,24 +928,22 @@ module cobh_dte_tb;
       ADDRESS_RANGE1_BASE: reg_range[2] = merged;
       ADDRESS_RANGE1_LIMIT: reg_range[3] = merged;
       ADDRESS_SYNC_INTERVAL: reg_sync_interval = merged & 32'h0000_FFFF;
+      // the written half replaces the value held before the edge, which loses its increment and carry
       ADDRESS_TIMESTAMP_LOW: begin
-        middle = ts_middle(at_edge);
-        strobe = lane_mask(address[1:0], size);
-        ts_ref_value = {middle[63:32], (middle[31:0] & ~strobe) | (wdata & strobe)};
+        held = ts_at(at_edge - 1);
+        high_known = ts_low_bound(at_edge - 1) >> 32 == ts_high_bound(at_edge - 1) >> 32;
+        ts_ref_value = {held[63:32], (held[31:0] & ~strobe) | (wdata & strobe)};
         ts_ref_edge = at_edge;
-        if (ts_high_exact && size == 3'd2) begin
+        if (high_known && size == 3'd2) begin
           ts_slack_low = 0;
           ts_slack_high = 0;
         end
         sync_floor = 0;
       end
       ADDRESS_TIMESTAMP_HIGH: begin
-        middle = ts_middle(at_edge);
-        ts_ref_value = {(middle[63:32] & ~strobe) | (wdata & strobe), middle[31:0]};
+        held = ts_at(at_edge - 1);
+        ts_ref_value = {(held[63:32] & ~strobe) | (wdata & strobe), held[31:0]};
         ts_ref_edge = at_edge;
-        ts_slack_low += 1;
-        ts_slack_high += 1;
-        ts_high_exact = size == 3'd2;
         sync_floor = 0;
       end
       default: return;
@@ -904,8 +954,10 @@ module cobh_dte_tb;
     end
     if (!was_enabled && reg_control[0] && ts_known)
       sync_floor = ts_low_bound(at_edge);
-    if (!was_enabled && reg_control[0])
+    if (!was_enabled && reg_control[0]) begin
       unscheduled_syncs++;
+      stale_sync_allowed = 0;
+    end
     if ({address[11:2], 2'b00} == ADDRESS_SYNC_INTERVAL || (was_enabled && !reg_control[0]))
       interval_unknown = 1;
   endfunction
@@ -943,12 +995,14 @@ module cobh_dte_tb;
         fail($sformatf("AHB write at 0x%03h: %0d wait states, expected none", x.address, x.waits));
       apply_write(x.address, x.size, x.wdata, x.data_edge);
       last_write_edge = x.data_edge;
+      last_write_word = {x.address[11:2], 2'b00};
       return;
     end
     raw = x.address_edge == last_write_edge;
     if (kind == REGISTER_COUNTER) begin
-      if (x.waits != 1 && !(raw && x.waits == 2))
-        fail($sformatf("AHB counter read at 0x%03h: %0d wait states, expected one", x.address, x.waits));
+      if (x.waits != 1)
+        fail($sformatf("AHB counter read at 0x%03h%s: %0d wait states, expected one", x.address,
+                       raw ? " right after a write" : "", x.waits));
     end else if (x.waits != (raw ? 1 : 0))
       fail($sformatf("AHB read at 0x%03h%s: %0d wait states, expected %0d", x.address,
                      raw ? " right after a write" : "", x.waits, raw ? 1 : 0));
@@ -958,6 +1012,36 @@ module cobh_dte_tb;
         fail($sformatf("AHB read at 0x%03h size %0d: expected 0x%08h, seen 0x%08h", x.address, x.size,
                        register_value(x.address) & strobe, x.rdata & strobe));
     end
+    if (kind == REGISTER_TIMESTAMP && ts_known)
+      check_timestamp_read(x, raw);
+  endfunction
+
+  // the value held just before the edge that ends the address phase, or the written value right after a write
+  function automatic void check_timestamp_read(ahb_xfer_t x, bit raw);
+    bit [63:0] low;
+    bit [63:0] high;
+    bit [31:0] first;
+    bit [31:0] last;
+    bit [31:0] strobe;
+    bit        upper;
+    upper = x.address[2];
+    if (raw && (last_write_word == ADDRESS_TIMESTAMP_LOW || last_write_word == ADDRESS_TIMESTAMP_HIGH)) begin
+      low = ts_low_bound(x.address_edge);
+      high = ts_high_bound(x.address_edge);
+    end else begin
+      low = ts_low_bound(x.address_edge - 1);
+      high = ts_high_bound(raw ? x.address_edge : x.address_edge - 1);
+    end
+    first = upper ? low[63:32] : low[31:0];
+    last = upper ? high[63:32] : high[31:0];
+    strobe = lane_mask(x.address[1:0], x.size);
+    if (first == last) begin
+      if ((x.rdata & strobe) != (first & strobe))
+        fail($sformatf("AHB read of TIMESTAMP_%0s at address edge %0d: expected 0x%08h, seen 0x%08h",
+                       upper ? "HIGH" : "LOW", x.address_edge, first & strobe, x.rdata & strobe));
+    end else if (x.size == 3'd2 && x.rdata - first > last - first)
+      fail($sformatf("AHB read of TIMESTAMP_%0s at address edge %0d: expected 0x%08h to 0x%08h, seen 0x%08h",
+                     upper ? "HIGH" : "LOW", x.address_edge, first, last, x.rdata));
   endfunction
 
   // one master process runs every transfer list, so its body is built once
@@ -1138,7 +1222,6 @@ module cobh_dte_tb;
     ts_ref_value = 0;
     ts_slack_low = 3;
     ts_slack_high = 2;
-    ts_high_exact = 1;
     sync_floor = 0;
   endtask
 
@@ -1147,6 +1230,7 @@ module cobh_dte_tb;
     int longest;
     longest = core_edges > trace_edges ? core_edges : trace_edges;
     longest = dbg_edges > longest ? dbg_edges : longest;
+    stale_sync_allowed = trace_edges < dbg_edges;
     for (int e = 1; e <= longest; e++) begin
       step();
       if (e == core_edges)
@@ -1301,6 +1385,53 @@ module cobh_dte_tb;
     return lowest;
   endfunction
 
+  task automatic capture_start();
+    capture_lane.delete();
+    capture_lookups.delete();
+    capture_codes.delete();
+    capture_payload.delete();
+    capture_on = 1;
+  endtask
+
+  function automatic longint access_at(int lane, longint at_edge);
+    for (int j = logs[lane].entry.size() - 1; j >= 0; j--) begin
+      if (logs[lane].entry[j].at_edge == at_edge)
+        return j;
+      if (logs[lane].entry[j].at_edge < at_edge)
+        break;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit only_hits(string codes);
+    for (int i = 0; i < codes.len(); i++)
+      if (codes[i] != "1" && codes[i] != "2" && codes[i] != " ")
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string code_text(int code);
+    case (code)
+      1: return "a hit in way 0";
+      2: return "a hit in way 1";
+      3: return "a miss";
+      default: return "no record";
+    endcase
+  endfunction
+
+  // checked once the lane is drained
+  function automatic void expect_code(int lane, longint at_edge, int code, string label);
+    longint j;
+    j = access_at(lane, at_edge);
+    if (j < 0)
+      fail($sformatf("bench: %s has no lane %0d access at edge %0d", label, lane, at_edge));
+    else if (logs[lane].entry[j].outcome != LOOKED_UP || logs[lane].entry[j].code != code)
+      fail($sformatf("%s: lane %0d access %0d (edge %0d, value 0x%016h): expected %s, seen %s", label, lane, j,
+                     at_edge, logs[lane].entry[j].value, code_text(code),
+                     logs[lane].entry[j].outcome == LOOKED_UP ? code_text(logs[lane].entry[j].code)
+                                                                : $sformatf("no record (outcome %0d)", logs[lane].entry[j].outcome)));
+  endfunction
+
   // the sequences of each run
 
   task automatic bring_up(bit [15:0] sync_interval);
@@ -1384,13 +1515,82 @@ module cobh_dte_tb;
                      rate_half_edges));
   endtask
 
+  // lane 0 against a stalled output; only the accesses in the output stage's 130 words, the lane's waiting
+  // and open words, the formatter's group, the four queued groups and the skid may be looked up
+  longint burst_value = 0;
+
+  task automatic stall_burst(string phase, longint offsets [$], bit filtered_pairs, string shape);
+    longint    start;
+    longint    traced [$];
+    longint    j;
+    longint    output_held = 0;
+    longint    lane_held = 0;
+    longint    expected;
+    longint    looked_up = 0;
+    longint    total = 0;
+    int        lane_words = 0;
+    bit [11:0] pc;
+    pc = 12'(random_below(4096));
+    ready_mode = READY_LOW;
+    step();
+    start = edge_count + 3;
+    foreach (offsets[i]) begin
+      burst_value++;
+      if (filtered_pairs)
+        schedule(0, start + offsets[i] - 1, 0, 2'd3, pc ^ 12'h040, 32'h1000_0000, random64());
+      schedule(0, start + offsets[i], 1, 2'd3, pc, 32'h1000_0000, {8{8'(burst_value % 255 + 1)}});
+    end
+    while (edge_count < start + offsets[offsets.size() - 1] + 60)
+      step();
+    foreach (offsets[i]) begin
+      j = access_at(0, start + offsets[i]);
+      if (j < 0)
+        fail($sformatf("bench: %s access at edge %0d was not driven", phase, start + offsets[i]));
+      else
+        traced.push_back(j);
+    end
+    capture_start();
+    drain();
+    capture_on = 0;
+
+    for (int i = 0; i < capture_lane.size(); i++)
+      if (i < OUTPUT_WORDS)
+        output_held += capture_lookups[i];
+      else if (capture_lane[i] == 0 && lane_words < 2) begin
+        lane_held += capture_lookups[i];
+        lane_words++;
+      end
+    expected = output_held + lane_held + 1 + QUEUE_RECORDS + SKID_DEPTH;
+    if (expected > traced.size())
+      expected = traced.size();
+    foreach (traced[k])
+      looked_up += logs[0].entry[traced[k]].outcome == LOOKED_UP;
+    $display("%s: %0d of %0d traced accesses looked up, %0d in the output stage's words and %0d in the lane's two words",
+             phase, looked_up, traced.size(), output_held, lane_held);
+    if (looked_up != expected)
+      fail($sformatf("%s: expected %0d accesses looked up (%0d in the output stage's %0d words, %0d in the lane's waiting and open words, 1 group in the formatter, %0d in the queue, %0d in the skid), seen %0d",
+                     phase, expected, output_held, OUTPUT_WORDS, lane_held, QUEUE_RECORDS, SKID_DEPTH, looked_up));
+    foreach (traced[k])
+      if ((logs[0].entry[traced[k]].outcome == LOOKED_UP) != (k < expected)) begin
+        fail($sformatf("%s: traced access %0d of the burst (lane 0 access %0d) has outcome %0d", phase, k, traced[k],
+                       logs[0].entry[traced[k]].outcome));
+        break;
+      end
+
+    // a group never straddles two words
+    for (int i = 0; i < capture_lane.size() && total < expected - 1; i++) begin
+      if (capture_lane[i] != 0 || capture_lookups[i] == 0)
+        continue;
+      total += capture_lookups[i];
+      if (capture_codes[i] != shape) begin
+        fail($sformatf("%s: lane 0 word %0d out holds records %s, expected %s", phase, i, capture_codes[i], shape));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_stall();
-    longint first;
-    longint looked_up;
-    longint words_held;
-    longint expected;
-    int     burst = 200;
-    longint drops_before;
+    longint offsets [$];
     longint window_from;
     watchdog_edges = 30000;
     ready_mode = READY_LOW;
@@ -1398,36 +1598,34 @@ module cobh_dte_tb;
     ahb_write(ADDRESS_CONTROL, 0);
     drain();
     ready_mode = READY_LOW;
-
-    // exact capacity: one 19-nibble miss per word, slow enough that only the full output stalls
     ahb_write(ADDRESS_CONTROL, 32'h0000_0101);
     cycles(150);
-    first = logs[0].entry.size();
-    for (int i = 0; i < burst; i++)
-      schedule(0, edge_count + 2 + 3 * i, 0, 2'd3, miss_pc[0], 32'h1000_0000, {8{8'(i % 255 + 1)}});
-    cycles(3 * burst + 300);
-    capture_lane.delete();
-    capture_lookups.delete();
-    capture_on = 1;
-    drain();
-    capture_on = 0;
-    looked_up = 0;
-    for (longint j = first; j < first + burst; j++)
-      looked_up += logs[0].entry[j].outcome == LOOKED_UP;
-    words_held = 0;
-    for (int i = 0; i < OUTPUT_WORDS && i < capture_lane.size(); i++)
-      words_held += capture_lookups[i];
-    expected = words_held + 2 + 1 + QUEUE_RECORDS + SKID_DEPTH;
-    $display("stall: %0d of %0d accesses looked up, %0d of them in the first %0d words out", looked_up, burst,
-             words_held, OUTPUT_WORDS);
-    if (looked_up != expected)
-      fail($sformatf("stall capacity: expected %0d accesses looked up (%0d in the output stage, 2 words, 1 formatter, %0d queue, %0d skid), seen %0d",
-                     expected, words_held, QUEUE_RECORDS, SKID_DEPTH, looked_up));
-    for (longint j = first; j < first + burst; j++)
-      if ((logs[0].entry[j].outcome == LOOKED_UP) != (j < first + expected)) begin
-        fail($sformatf("stall capacity: lane 0 access %0d has outcome %0d", j, logs[0].entry[j].outcome));
-        break;
-      end
+
+    // one 19-nibble miss per word, slow enough that only the full output stalls
+    for (int i = 0; i < 200; i++)
+      offsets.push_back(3 * i);
+    stall_burst("stall capacity", offsets, 0, "3");
+    check_counters();
+
+    // two records per group: each store carries the filter count of the load before it
+    ahb_write(ADDRESS_FILTER, 32'h20);
+    stall_burst("stall capacity with filter counts", offsets, 1, "5 3");
+    ahb_write(ADDRESS_FILTER, 32'h30);
+    check_counters();
+
+    // five accesses in six cycles while the output and the formatter are stalled
+    for (int idle = 1; idle <= 5; idle++) begin
+      offsets.delete();
+      for (int i = 0; i < 132; i++)
+        offsets.push_back(2 * i);
+      for (int i = 0; i < 6; i++)
+        if (i != idle)
+          offsets.push_back(324 + i);
+      offsets.push_back(350);
+      offsets.push_back(370);
+      offsets.push_back(371);
+      stall_burst($sformatf("five accesses in six cycles, cycle %0d idle", idle), offsets, 0, "3");
+    end
     check_counters();
 
     // full rate misses, then only filtered accesses after the stall
@@ -1479,14 +1677,19 @@ module cobh_dte_tb;
     check_counters();
   endtask
 
+  // lane 0 drops past 65535 and must restart; lane 1 filters past 65535 with an empty skid and must send the
+  // full count alone and go on counting
   task automatic run_overflow();
+    longint restarts_before;
     watchdog_edges = 85000;
     bring_up(0);
     program_ranges(32'h1000_0000, 32'h1FFF_FFFF, 32'h8000_0000, 32'h8FFF_FFFF);
     configure(32'h0000_0301, 32'h33, 0);
     cycles(50);
+    drain();
+    restarts_before = main[1].restarts;
     ready_mode = READY_LOW;
-    traffic(0, KIND_HITS, 100);
+    traffic(0, KIND_MISSES, 100);
     outside_percent[0] = 0;
     traffic(1, KIND_MIXED, 100);
     outside_percent[1] = 100;
@@ -1499,6 +1702,11 @@ module cobh_dte_tb;
     if (main[0].largest_skip <= COUNT_MAX)
       fail($sformatf("lane 0: no restart covered more than %0d accesses after more than %0d drops (largest %0d)",
                      COUNT_MAX, COUNT_MAX, main[0].largest_skip));
+    if (main[1].full_filter_records != 1)
+      fail($sformatf("lane 1: %0d filter records of %0d after %0d filtered accesses, expected one",
+                     main[1].full_filter_records, COUNT_MAX, main[1].recorded_filters));
+    if (main[1].restarts != restarts_before)
+      fail($sformatf("lane 1: %0d restarts while only its filter count grew", main[1].restarts - restarts_before));
     check_counters();
 
     // counts stay exact after the restart
@@ -1553,6 +1761,8 @@ module cobh_dte_tb;
 
   task automatic run_enable();
     longint q;
+    longint j;
+    longint last;
     watchdog_edges = 40000;
     bring_up(48);
     traffic_mixed(30, 90);
@@ -1570,8 +1780,9 @@ module cobh_dte_tb;
     drain();
     check_counters();
 
-    // disable a lane, or all tracing, with a lone access in flight
-    for (int d = 3; d <= 8; d++)
+    // disable a lane, or all tracing, with a lone access issued around the edge where tracing falls;
+    // a traced one must have its record out before the lane goes idle
+    for (int d = 0; d <= 8; d++)
       for (int whole = 0; whole < 2; whole++) begin
         ready_mode = d % 2 == 0 ? READY_HIGH : READY_RANDOM;
         ready_percent = 50;
@@ -1585,6 +1796,46 @@ module cobh_dte_tb;
           fail($sformatf("bench: disable landed at edge %0d, planned %0d", last_write_edge, q));
         cycles(120);
         drain();
+        j = access_at(5, q - d);
+        if (j >= 0 && logs[5].entry[j].classes == TRACED && logs[5].entry[j].outcome != LOOKED_UP)
+          fail($sformatf("disable with a lone access: lane 5 access %0d at edge %0d, %0d before the disable, has no record",
+                         j, q - d, d));
+      end
+
+    // disable as the last word is offered, then enable again; every word must leave exactly once
+    for (int d = 1; d <= 8; d++)
+      for (int whole = 0; whole < 2; whole++) begin
+        ready_mode = READY_HIGH;
+        ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
+        cycles(80);
+        step();
+        q = quarter_at_or_after(edge_count + 13) + 8;
+        for (int i = 0; i < 3; i++)
+          schedule(5, q - d - 4 * (2 - i), 0, 2'd3, 12'(random64()), 32'h1000_0000, random64() | 64'h1);
+        capture_start();
+        while (quarter_at_or_after(edge_count + 1) != q - 8)
+          step();
+        ahb_write(ADDRESS_CONTROL, whole ? 32'h0000_FF00 : 32'h0000_DF01);
+        if (last_write_edge != q)
+          fail($sformatf("bench: disable landed at edge %0d, planned %0d", last_write_edge, q));
+        cycles(40 + random_below(40));
+        ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
+        step();
+        last = edge_count + 2;
+        for (int i = 0; i < 40; i++) begin
+          schedule(5, last, 1, 2'd3, 12'(random64()), 32'h1000_0000, random64() | 64'h1);
+          last += 1 + random_below(4);
+        end
+        while (edge_count < last)
+          step();
+        drain();
+        capture_on = 0;
+        for (int i = 0; i < 3; i++)
+          expect_code(5, q - d - 4 * (2 - i), 3, "disable as a word is offered");
+        for (int a = 0; a < capture_lane.size(); a++)
+          for (int b = a + 1; b < capture_lane.size(); b++)
+            if (capture_lane[a] == 5 && capture_lane[b] == 5 && capture_payload[a] == capture_payload[b])
+              fail($sformatf("disable as a word is offered: lane 5 word 0x%031h sent twice", capture_payload[a]));
       end
     ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
     traffic_mixed(50, 100);
@@ -1659,9 +1910,39 @@ module cobh_dte_tb;
   endtask
 
   task automatic run_sequences();
+    longint    t;
+    longint    first;
+    longint    triple [$];
+    bit        restarted [longint];
+    bit [11:0] pc;
+    int        middle_landings = 0;
+    int        used_landings = 0;
     watchdog_edges = 40000;
     bring_up(0);
     ready_mode = READY_HIGH;
+
+    // first update then zero, in fresh sets, one cycle apart and with one idle cycle between
+    step();
+    t = edge_count + 4;
+    for (int lane = 0; lane < 8; lane++) begin
+      pc = 12'(random64());
+      schedule(lane, t, 0, 3, pc, 32'h1000_0000, 64'd1);
+      schedule(lane, t + 1, 0, 3, pc, 32'h1000_0008, 64'd0);
+      schedule(lane, t + 4, 0, 3, pc ^ 12'h001, 32'h1000_0000, 64'd1);
+      schedule(lane, t + 6, 0, 3, pc ^ 12'h001, 32'h1000_0008, 64'd0);
+    end
+    cycles(20);
+    drain();
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_code(lane, t, 3, "first update then zero");
+      expect_code(lane, t + 1, 1, "first update then zero in the next cycle");
+      expect_code(lane, t + 4, 3, "first update then zero");
+      expect_code(lane, t + 6, 1, "first update then zero after an idle cycle");
+    end
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
+    cycles(20);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
+    cycles(60);
 
     // first accesses to fresh sets
     for (int round = 0; round < 3; round++) begin
@@ -1675,21 +1956,64 @@ module cobh_dte_tb;
     drain();
     check_counters();
 
-    // restarts from frequent sync words land between two accesses to one set
-    ahb_write(ADDRESS_CONTROL, 32'h0000_0101);
-    ahb_write(ADDRESS_SYNC_INTERVAL, 2);
+    // restarts from frequent sync words, spread by lane 1's random words, land in rounds of A=1, B, A=1
+    // (even) and A=1, A=1, A=0, A=1 (odd); two misses first take 1 out of set A. The interval must exceed
+    // the number of enabled lanes, because every sync word adds one restart word per lane.
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0301);
+    ahb_write(ADDRESS_SYNC_INTERVAL, 3);
+    traffic(1, KIND_MISSES, 6);
     cycles(50);
     step();
-    for (int i = 0; i < 500; i++) begin
-      schedule(0, edge_count + 2 + 5 * i, 0, 3, 12'h2A5, 32'h1000_0000, hazard_pool[0][random_below(5)]);
-      schedule(0, edge_count + 3 + 5 * i, 1, 3, 12'h2A5, 32'h1000_0008, hazard_pool[0][random_below(5)]);
+    t = edge_count + 2;
+    for (int i = 0; i < 400; i++) begin
+      pc = 12'(random64());
+      schedule(0, t, 0, 3, pc, 32'h1000_0000, random64() | 64'h100);
+      schedule(0, t + 1 + random_below(2), 0, 3, pc, 32'h1000_0000, random64() | 64'h100);
+      schedule(0, t + 4, 0, 3, pc, 32'h1000_0000, 64'd1);
+      if (i % 2 == 0) begin
+        schedule(0, t + 5, 1, 3, pc ^ 12'h001, 32'h1000_0008, random64() | 64'h1);
+        schedule(0, t + 6, 0, 3, pc, 32'h1000_0000, 64'd1);
+      end else begin
+        schedule(0, t + 5, 1, 3, pc, 32'h1000_0008, 64'd1);
+        schedule(0, t + 6, 0, 3, pc, 32'h1000_0000, 64'd0);
+        schedule(0, t + 9, 0, 3, pc, 32'h1000_0000, 64'd1);
+      end
+      triple.push_back(t + 4);
+      t += 11 + random_below(12);
     end
-    cycles(2520);
+    while (edge_count < t + 2)
+      step();
     drain();
+    foreach (main[0].restart_numbers[k])
+      restarted[main[0].restart_numbers[k]] = 1;
+    foreach (triple[i]) begin
+      bit whole;
+      first = access_at(0, triple[i]);
+      whole = first >= 0;
+      for (int k = 0; k < 4 && whole; k++)
+        whole = first + k < logs[0].entry.size() && logs[0].entry[first + k].outcome == LOOKED_UP;
+      if (!whole || !restarted.exists(first + 1) || restarted.exists(first) || logs[0].entry[first].code != 3)
+        continue;
+      if (i % 2 == 0) begin
+        middle_landings++;
+        expect_code(0, triple[i] + 2, 3, "restart in the middle, last access");
+      end else begin
+        used_landings++;
+        expect_code(0, triple[i] + 1, 3, "restart on a used set, restart access");
+        expect_code(0, triple[i] + 2, 1, "restart on a used set, value 0");
+        if (!restarted.exists(first + 2) && !restarted.exists(first + 3))
+          expect_code(0, triple[i] + 5, 2, "restart on a used set, value 1 again");
+      end
+    end
+    $display("sequences: %0d restarts in the middle, %0d restarts on a used set, %0d between two accesses to one set in consecutive cycles",
+             middle_landings, used_landings, main[0].split_restarts);
+    if (middle_landings < 3 || used_landings < 3)
+      fail($sformatf("bench: only %0d restarts landed in the middle and %0d on a used set", middle_landings,
+                     used_landings));
     if (main[0].split_restarts < 3)
       fail($sformatf("only %0d restarts fell between two accesses to one set in consecutive cycles",
                      main[0].split_restarts));
-    $display("sequences: %0d restarts between two accesses to one set in consecutive cycles", main[0].split_restarts);
+    traffic(1, KIND_MIXED, 0);
 
     // same-set hazards on every lane
     ahb_write(ADDRESS_SYNC_INTERVAL, 16);
@@ -1725,9 +2049,6 @@ module cobh_dte_tb;
     ahb_check(ADDRESS_FILTER);
     ahb_check(ADDRESS_SYNC_INTERVAL);
     ahb_read(ADDRESS_TIMESTAMP_LOW, value, at_edge);
-    if (value < ts_low_bound(at_edge) || value > ts_high_bound(at_edge))
-      fail($sformatf("timestamp after dbg_rst_n: expected %0d to %0d, seen %0d", ts_low_bound(at_edge),
-                     ts_high_bound(at_edge), value));
   endtask
 
   task automatic run_resets();
@@ -1823,10 +2144,16 @@ module cobh_dte_tb;
     check_counters();
   endtask
 
+  // the first div_sync needs trace_rst_n and dbg_rst_n low for 17 edges, so they are released after it at
+  // edges 17 and 21; trace_ready is high so that the sync word that this order may let out leaves before
+  // tracing is enabled
   task automatic run_reset_together();
     watchdog_edges = 40000;
     div_phase = 1;
-    power_on(8, 8, 16);
+    ready_mode = READY_HIGH;
+    power_on(8, 17, 21);
+    if (block_phase != div_phase)
+      fail("bench: no div_sync before the resets ended");
     cycles(8);
     configure(32'h0000_FF01, 32'h30, 40);
     for (int offset = 0; offset < 4; offset++)
@@ -1835,6 +2162,8 @@ module cobh_dte_tb;
       together(4 + i, READY_BURSTS);
   endtask
 
+  // a new divider phase while both resets are held, once they have been low for their minimum times;
+  // in odd rounds trace_rst_n falls eight cycles after dbg_rst_n, so that both windows open together
   task automatic run_div_sync();
     watchdog_edges = 30000;
     bring_up(64);
@@ -1844,12 +2173,16 @@ module cobh_dte_tb;
       ready_percent = 70;
       cycles(500);
       step();
-      trace_reset_assert();
       dbg_reset_assert();
+      if (i % 2 == 1)
+        cycles(8);
+      trace_reset_assert();
       cycles(4);
       div_phase = (div_phase + (i == 3 ? 2 : i + 1)) % 4;
-      phase_checks_from = edge_count + 16;
-      cycles(24);
+      phase_checks_from = NEVER;
+      cycles(i % 2 == 1 ? 16 : 24);
+      if (block_phase != div_phase)
+        fail($sformatf("bench: the divider phase %0d was not loaded while both resets were low", div_phase));
       trace_reset_release();
       dbg_reset_release();
       dbg_release_transfers();
@@ -1930,6 +2263,24 @@ module cobh_dte_tb;
     ahb_list.push_back(transfer(0, ADDRESS_RANGE1_BASE + 12'd2, 0, 1));
     ahb_run();
 
+    // misaligned transfers act as if the low address bits were zero
+    ahb_write(ADDRESS_RANGE0_LIMIT + 12'd1, 32'h1357_9BDF);
+    ahb_check(ADDRESS_RANGE0_LIMIT);
+    ahb_write(ADDRESS_RANGE0_LIMIT + 12'd3, 32'hA5C3_0000, 1);
+    ahb_check(ADDRESS_RANGE0_LIMIT);
+    ahb_write(ADDRESS_RANGE0_LIMIT + 12'd1, 32'h0000_4242, 1);
+    ahb_check(ADDRESS_RANGE0_LIMIT);
+    ahb_list.delete();
+    ahb_list.push_back(transfer(0, ADDRESS_RANGE0_LIMIT + 12'd2));
+    ahb_list.push_back(transfer(0, ADDRESS_RANGE0_LIMIT + 12'd3, 0, 1));
+    ahb_list.push_back(transfer(0, ADDRESS_CONTROL + 12'd3));
+    ahb_list.push_back(transfer(1, ADDRESS_SYNC_INTERVAL + 12'd2, 32'h0000_0077));
+    ahb_list.push_back(transfer(0, ADDRESS_SYNC_INTERVAL + 12'd1));
+    ahb_list.push_back(transfer(0, 12'h00E));
+    ahb_list.push_back(transfer(1, 12'h026, 32'hFFFF_FFFF, 1));
+    ahb_list.push_back(transfer(0, ADDRESS_ID + 12'd1, 0, 1));
+    ahb_run();
+
     // error responses, and no effect from the write
     unmapped = '{12'h00C, 12'h024, 12'h030, 12'h0FC, 12'h10C, 12'h17C, 12'h180, 12'h200, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
@@ -1990,17 +2341,25 @@ module cobh_dte_tb;
     ahb_write(ADDRESS_TIMESTAMP_LOW, 32'hFFFF_FFF0);
     for (int i = 0; i < 3; i++) begin
       ahb_read(ADDRESS_TIMESTAMP_HIGH, high_before, at_edge);
-      if (high_before != ts_low_bound(at_edge) >> 32 && high_before != ts_high_bound(at_edge) >> 32)
-        fail($sformatf("TIMESTAMP_HIGH expected 0x%08h, seen 0x%08h", ts_high_bound(at_edge) >> 32, high_before));
       ahb_read(ADDRESS_TIMESTAMP_LOW, value, at_edge);
-      if (value - 32'(ts_low_bound(at_edge)) > 32'(ts_high_bound(at_edge) - ts_low_bound(at_edge)))
-        fail($sformatf("TIMESTAMP_LOW expected 0x%08h to 0x%08h, seen 0x%08h", 32'(ts_low_bound(at_edge)),
-                       32'(ts_high_bound(at_edge)), value));
       ahb_read(ADDRESS_TIMESTAMP_HIGH, high_after, at_edge);
       cycles(4 * 3);
     end
     if (high_after != 32'h0000_1235)
       fail($sformatf("TIMESTAMP_HIGH after the low half wrapped: expected 0x00001235, seen 0x%08h", high_after));
+
+    // a timestamp read right after a timestamp write returns the written value
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDRESS_TIMESTAMP_LOW, 32'h7FFF_FFFE));
+    ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_LOW));
+    ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_LOW));
+    ahb_list.push_back(transfer(1, ADDRESS_TIMESTAMP_HIGH, 32'h0000_00AB));
+    ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_HIGH));
+    ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_LOW));
+    ahb_run();
+    if (ahb_list[1].rdata != 32'h7FFF_FFFE || ahb_list[4].rdata != 32'h0000_00AB)
+      fail($sformatf("timestamp reads right after writes: 0x%08h and 0x%08h, expected the written 0x7ffffffe and 0x000000ab",
+                     ahb_list[1].rdata, ahb_list[4].rdata));
 
     // sync word stamps after a load, then counters after traffic
     ahb_write(ADDRESS_TIMESTAMP_HIGH, 32'hABCD_0000);
@@ -2023,9 +2382,13 @@ module cobh_dte_tb;
     check_counters();
   endtask
 
-  // one lane alone, hits at fixed spacing, output never stalled
+  // lane 0 alone, output never stalled
   task automatic run_issue_rate();
     longint from;
+    longint to;
+    int     fewest;
+    int     most;
+    int     checked;
     watchdog_edges = 20000;
     bring_up(0);
     ready_mode = READY_HIGH;
@@ -2033,16 +2396,81 @@ module cobh_dte_tb;
     var_count[0] = 4;
     for (int gap = 1; gap <= 4; gap++) begin
       traffic(0, KIND_HITS, 0);
-      cycles(200);
+      cycles(150);
+      step();
+      for (int i = 0; i < 4; i++)
+        schedule(0, edge_count + 2 + 8 * i, 0, 3, var_pc[0][i], 32'h1000_0000, var_value[0][i]);
+      cycles(50);
       step();
       from = edge_count + 2;
       for (int i = 0; i < 300; i++)
         schedule(0, from + gap * i, 0, 3, var_pc[0][i % 4], 32'h1000_0000, var_value[0][i % 4]);
+      capture_start();
       cycles(300 * gap + 10);
       drain();
+      capture_on = 0;
       phase_summary(from, edge_count, $sformatf("one access every %0d cycles", gap));
       check_looked_up(from, edge_count, $sformatf("one access every %0d cycles with trace_ready high", gap));
+      // a word takes every hit placed within 31 cycles of its first and none after 32
+      fewest = 30 / gap + 1 > 31 ? 31 : 30 / gap + 1;
+      most = 32 / gap + 1 > 31 ? 31 : 32 / gap + 1;
+      checked = 0;
+      for (int i = 2; i + 2 < capture_lane.size(); i++)
+        if (capture_lane[i] == 0 && capture_lookups[i] > 0 && only_hits(capture_codes[i])) begin
+          checked++;
+          if (capture_lookups[i] < fewest || capture_lookups[i] > most) begin
+            fail($sformatf("one access every %0d cycles: a word holds %0d hits, expected %0d to %0d", gap,
+                           capture_lookups[i], fewest, most));
+            break;
+          end
+        end
+      if (checked < 5)
+        fail($sformatf("bench: only %0d words checked at gap %0d", checked, gap));
     end
+
+    // single lane at full word rate, a word closed at either parity of the half edges
+    for (int parity = 0; parity < 2; parity++) begin
+      cycles(100);
+      step();
+      from = half_at_or_after(edge_count + 2) + parity;
+      for (int i = 0; i < 300; i++)
+        schedule(0, from + 2 * i, 0, 3, miss_pc[0], 32'h1000_0000, {8{8'(i % 255 + 1)}});
+      rate_words = 0;
+      rate_half_edges = 0;
+      rate_from = from + 60;
+      rate_to = from + 560;
+      cycles(620);
+      drain();
+      check_looked_up(from, from + 600, $sformatf("a 19-nibble miss every second cycle, parity %0d", parity));
+      $display("one word every half_clk cycle, parity %0d: %0d words in %0d half_clk cycles", parity, rate_words,
+               rate_half_edges);
+      if (rate_words + 1 < rate_half_edges)
+        fail($sformatf("single lane at full rate, parity %0d: %0d words in %0d half_clk cycles", parity, rate_words,
+                       rate_half_edges));
+    end
+    rate_from = NEVER;
+    rate_to = NEVER;
+
+    // filter count and miss stay together
+    ahb_write(ADDRESS_FILTER, 32'h20);
+    cycles(20);
+    step();
+    from = edge_count + 3;
+    for (int i = 0; i < 60; i++) begin
+      schedule(0, from + 4 * i, 0, 3, miss_pc[0] ^ 12'h040, 32'h1000_0000, random64());
+      schedule(0, from + 4 * i + 1, 1, 3, miss_pc[0], 32'h1000_0000, {8{8'(i % 255 + 1)}});
+    end
+    capture_start();
+    cycles(250);
+    drain();
+    capture_on = 0;
+    for (int i = 0; i < capture_lane.size(); i++)
+      if (capture_lane[i] == 0 && capture_codes[i] != "5 3") begin
+        fail($sformatf("a store after a filtered load: lane 0 word holds records %s, expected 5 3", capture_codes[i]));
+        break;
+      end
+    ahb_write(ADDRESS_FILTER, 32'h30);
+    check_counters();
   endtask
 
   // run selection

@@ -4,7 +4,7 @@ package dte_tb_pkg;
   timeprecision 1ps;
 
   localparam int LANES = 8;
-  localparam int SKID_DEPTH = 2;
+  localparam int SKID_DEPTH = 1;
   localparam int QUEUE_RECORDS = 4;
   localparam int OUTPUT_WORDS = 130;
   localparam int COUNT_MAX = 65535;
@@ -169,6 +169,7 @@ package dte_tb_pkg;
     byte       classes;
     byte       outcome;
     bit        hit;
+    byte       code;
   } access_t;
 
   // accepted accesses of one lane between two core resets, by access number
@@ -282,7 +283,9 @@ package dte_tb_pkg;
     longint    restarts;
     longint    largest_skip;
     int        split_restarts;
+    longint    full_filter_records;
     bit        restart_due;
+    longint    restart_numbers [$];
     class_tally tally;
 
     function new(string name, int lane, access_log log, bit strict);
@@ -291,6 +294,7 @@ package dte_tb_pkg;
       tally = new();
       restarts = 0;
       split_restarts = 0;
+      full_filter_records = 0;
       largest_skip = 0;
       fresh(log, strict);
     endfunction
@@ -398,6 +402,7 @@ package dte_tb_pkg;
       end
       log.entry[number].outcome = LOOKED_UP;
       log.entry[number].hit = code != 3;
+      log.entry[number].code = 8'(code);
     endfunction
 
     function void record(int code, longint number, bit [7:0] mask, bit [63:0] diff, longint count, int nibble);
@@ -420,6 +425,7 @@ package dte_tb_pkg;
         5: begin
           pending_filters += count;
           recorded_filters += count;
+          full_filter_records += count == COUNT_MAX;
         end
         6: restart(number);
         default: ;
@@ -436,6 +442,7 @@ package dte_tb_pkg;
       clear_table();
       active = 1;
       restarts++;
+      restart_numbers.push_back(number);
       restart_due = 0;
     endfunction
 
