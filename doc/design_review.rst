@@ -1,7 +1,7 @@
 Cobh-DTE design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
+The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models and the bench are T1 to T3. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,52 +16,52 @@ The plan was reviewed before design work by working concrete cases through it, i
      - A miss in a fresh set writes its value into one way and zero into the other. An access of value 0 to the same set one or two cycles later took way 0 from the macro, unwritten or unknown, because U and W forwarded only the written way.
      - high
      - U and W hold and forward both ways' data with a write enable per way.
-     - dictionary model (``make model``); testbench sequence of a fresh-set miss followed by value 0 one and two cycles later, planned
+     - dictionary model (``make model``); bench run ``sequences`` (fresh-set miss, then value 0 one and two cycles later)
    * - O2
      - With a filter active, or after a drop count saturated at 255, a decoder pairing records with the instruction trace could not tell which accesses were missing.
      - high
      - Drop and filter counts are exact 16-bit records; an overflowing count forces a restart; the decoder takes PC and size from the instruction trace.
-     - testbench decoder pairing records with the driven stream, with filters on and off and a stall past 65,535 drops, planned
+     - bench decoder pairing records with the driven stream by access number, runs ``filters`` and ``overflow`` (a stall past 65,535 drops)
    * - O3
      - Two records in flight of unknown length could each need a new word, so with two word buffers H issued every second cycle, about 60% of the required dictionary rate.
      - medium
      - A four-entry record queue after C with credits for every slot in flight; the packer holds an open and an offered word.
-     - dictionary model (H never stalls while at most one record is queued); workload run, ``dictionary_rate_pct`` of 100, planned
+     - dictionary model (H never stalls while at most one record is queued); bench run ``workload``, ``dictionary_rate_pct`` of 100
    * - O4
      - A decoder starting at a periodic sync word in a wrapped trace buffer never learned the table contents sent before it.
      - medium
      - Every sync word makes each enabled lane restart.
-     - testbench decoder starting from a later sync word, planned
+     - bench decoder that starts from a later sync word, in every run
    * - L1
      - A trace reset alone lost FIFO words while the lanes kept their tables; a core reset or a disable and enable left a decoder's table stale.
      - high
      - A lane restarts when its core reset or the trace reset ends and when its tracing is enabled.
-     - testbench resets of each domain alone in mid-traffic and enable changes in mid-traffic, with the decoder check running, planned
+     - bench runs ``resets`` (each domain alone in mid-traffic, an access in the first cycle after) and ``enable``, with the decoder check running
    * - L2
      - A lane clock gate driven by the enable alone never clocked a reset of a disabled lane, and a word granted as the lane was disabled stayed offered and was granted again after re-enable.
      - high
      - A gate's enable includes its group's reset and every pending handshake.
-     - handoff model; testbench disable in the cycle of a grant and reset of a disabled lane, planned; four-state run from power-on with lanes disabled, planned
+     - handoff model; bench run ``enable`` (disable as a word is offered, disable with a lone access); four-state run from power-on with lanes disabled, planned
    * - L3
      - After a stall with drops the core retired no more traced accesses, so the pending drop count waited forever or was blamed on a later capture.
      - medium
      - A pending count issues alone as a record-only slot once the skid is empty.
-     - testbench stall with drops followed by idle, planned
+     - bench run ``stall`` (stall with drops, then no traced access)
    * - L4
      - A plain two-bit divider made ``quarter_clk`` rise on a falling ``half_clk`` edge, while ``-divide_by`` definitions timed quarter to half paths at 2,222 ps where they had 1,111 ps.
      - medium
      - Divided clocks are gated branches of the core tree that pulse at the counter wrap, defined with ``-edges``.
-     - testbench assertion that every quarter edge is a half edge, planned; sign-off timing in ``func`` mode
+     - assertion in the clock unit that every quarter_clk edge is a half_clk edge (checked by the simulator poppy); bench check that trace outputs change only at half_clk edges and AHB outputs only at quarter_clk edges; sign-off timing in ``func`` mode, planned
    * - L5
      - The record path and packer needed about 700 flops per lane rather than 500, so the size estimate was low.
      - medium
      - The size table was corrected before synthesis, and again from the first synthesis, with ``SKID_DEPTH`` 1.
-     - first synthesis (cell count), record in runs/ planned
+     - first synthesis, run r01
    * - B1
      - Hold at the 1,440 macro inputs and on about 16,900 shift paths could add 5,000 to 11,000 delay cells, and eight single macro columns cut every row nine times.
      - medium
      - The size figure counts placed instances with tree and hold cells reported beside it; macros are clocked about 40 ps early; chains follow tree leaves; stacks of lanes 2k and 2k+1 stand back to back.
-     - CI floorplan check of macro orientation and keep-outs; placement run with the hold cell count, planned
+     - CI floorplan check of macro orientation and keep-outs, run r02; hold cell count after the clock tree, planned
    * - B2
      - A flop divider clocked early enough for 420 ps at the divided sinks broke the 80 ps skew of ``core_clk``, and clocking it within the window put the divided sinks near 600 ps.
      - high
@@ -71,24 +71,39 @@ The plan was reviewed before design work by working concrete cases through it, i
      - Separate scan muxes on the divided clocks made ``scan_clk`` bypass the divider branches, so shift insertion there was about 205 ps and crossing pairs spread by 100 to 180 ps.
      - medium
      - One scan mux at the root; the gates' test enable is ``scan_en``, so shift uses the functional branches.
-     - insertion and skew script in ``shift`` mode, planned; sign-off timing in ``shift`` mode
+     - insertion and skew script in ``shift`` mode, planned; sign-off timing in ``shift`` mode, planned
    * - S1
      - A restart record did not say which access it preceded, so a decoder could not resume after a count overflow, a trace reset, an enable in running code or a join in mid-stream.
      - high
      - Every restart record carries the 48-bit access number, which counts every accepted access, also while disabled or stalled.
-     - testbench decoder resuming in each of the four cases, planned
+     - bench decoder resuming at each restart, runs ``overflow``, ``resets``, ``enable``
    * - S2
      - After a restart, the U and W bypass registers could supply values written before it.
      - high
      - The restart rides as a flag on an ordered slot through H, clears the flops at C, and cancels the older write held in W.
-     - dictionary model; testbench access one cycle after a restart, planned
+     - dictionary model; bench run ``sequences`` (restart in the middle, restart on a used set)
    * - S3
      - After a disable, the lane clock gate could close with a lone access in H or R, holding its record until the next enable.
      - medium
      - The lane gate enable includes the valid bit of every stage.
-     - dictionary model; testbench disable with a lone access in flight, planned
+     - dictionary model; bench run ``enable`` (disable with a lone access in flight)
    * - S4
      - The packer lost a cycle per word because the offered word could change only at half edges.
      - medium
      - An empty offered register loads at any core edge.
-     - handoff model; workload run, ``trace_rate_pct`` of 100, planned
+     - handoff model; bench runs ``workload``, ``trace_rate_pct`` of 100, and ``issue_rate`` (one word per half_clk cycle from one lane)
+   * - T1
+     - At one access per cycle, a slot with a drop or filter count took two formatter cycles, so the lane fell behind, dropped, and carried a drop record in the next slot again: the drops never ended, and the all-hit dictionary rate was 29%.
+     - high
+     - The records of one access form one group, placed in one cycle; only a restart before a miss of more than 18 nibbles takes two.
+     - bench runs ``workload`` (``dictionary_rate_pct`` of 100) and ``issue_rate``
+   * - T2
+     - A div_sync that disagreed with the phase soon after trace_rst_n fell moved a half edge before the reset reached the arbiter, so a granted word was not taken by its lane and was sent twice.
+     - medium
+     - A disagreeing div_sync is allowed only after both resets have been low for their minimum lengths.
+     - handoff model; bench check of the div_sync driver in every run, run ``div_sync``
+   * - T3
+     - A lane disabled while idle stopped its clock before its registered enable cleared, so the next enable gave no restart and a decoder kept a stale table.
+     - high
+     - The registered enable is part of the lane clock gate's enable.
+     - bench run ``enable``; a directed check of re-enable after an idle disable, planned

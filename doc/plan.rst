@@ -69,10 +69,10 @@ A lane is a pipeline on ``core_clk``. Edges are counted from the edge at which t
      - U writes the new value into the victim way, and the zero into the other way on a set's first update
    * - 5 to 6
      - X
-     - formatter: hit record, or XOR against way 0 with byte mask and compaction, one record per cycle
+     - formatter: hit record, or XOR against way 0 with byte mask and compaction, joined with the slot's restart or counts into one group per cycle
    * - 6 and later
      - K
-     - packer: each record is appended at the next nibble of the open word
+     - packer: each group is appended at the next nibble of the open word
 
 The table read data of an access is at the compare at edge 4, within the five core cycles that the requirements allow after the port. An access reaches C at the earliest one cycle after the one before it. The index compare, the bypass select and the 64-bit compare close in the C cycle.
 
@@ -116,9 +116,11 @@ When H cannot issue, slots leaving F wait in the skid buffer, in order. The skid
 Formatter and packer
 ~~~~~~~~~~~~~~~~~~~~
 
-The formatter emits the records of one queue entry, one per cycle, in the order restart, drop count, filter count, then hit or miss, and pops the entry with its last record. The miss record's byte mask and compacted bytes are computed here and registered.
+The formatter joins the records of one queue entry into one group, in the order restart, or drop count then filter count, then hit or miss, and emits one group per cycle. The access record lands at nibble 0, 5, 10 or 13 of the group, so a four-way select places it. A restart before a miss of more than 18 nibbles would make 32 nibbles, so that restart goes out alone first and the miss follows in the next cycle. The miss record's byte mask and compacted bytes are computed here and registered.
 
-The packer holds an open word of 31 nibbles and one offered word. A record that does not fit, an open word that has held records for 32 cycles, and a disabled lane with nothing left upstream each close the open word. A closed word moves into the offered register whenever that register is empty, at any core edge. The offered register is cleared at the first core edge after a half edge at which its grant is high, and it can be loaded again at that same edge. The packer thus offers a new word at every half edge while words are ready.
+The formatter first emitted one record per cycle. At one access per cycle a slot with a count then took two cycles, the lane fell one slot behind, dropped an access, and the next slot carried a drop record in turn, so the drops never stopped and the workload's dictionary rate was 29%. Groups remove the extra cycle.
+
+The packer holds an open word of 31 nibbles and one offered word. A group that does not fit, an open word that has held records for 32 cycles, and a disabled lane with nothing left upstream each close the open word. A closed word moves into the offered register whenever that register is empty, at any core edge. The offered register is cleared at the first core edge after a half edge at which its grant is high, and it can be loaded again at that same edge. The packer thus offers a new word at every half edge while words are ready.
 
 Output stage
 ------------
