@@ -1663,7 +1663,8 @@ module cobh_dte_tb;
     end
     cycles(1200);
     traffic_all(KIND_HITS, 100);
-    cycles(300);
+    // the last cold misses of the warm-up still fill the output for about 400 cycles
+    cycles(600);
     window_from = edge_count + 1;
     cycles(2000);
     drain();
