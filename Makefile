@@ -11,6 +11,7 @@ all: place
 include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
+include tools/scan.mk
 
 # sign-off command, each use with its own output folder
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
@@ -31,4 +32,4 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/6_place.odb
 	$(SIGNOFF) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
 
-ci: model-test signoff-function place eqcheck eqcheck-layout signoff-early plan-check plan-check-bad
+ci: model-test signoff-function place eqcheck eqcheck-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad

@@ -61,7 +61,7 @@ Each domain has its own active-low reset. Each is asynchronous at the pin and re
      - 16 ``core_clk`` cycles
      - AHB-Lite slave, all registers, timestamp
 
-Each minimum covers two edges of the domain's clock for the synchronizer, one edge for the synchronous reset, and the one-``half_clk``-cycle grant and restart handshakes between lanes and the output stage. The resets may be asserted in any order and together. After power-up, the trace port carries defined words only once ``dbg_rst_n`` has ended as well: a ``trace_rst_n`` that ends first may let a sync word with an arbitrary timestamp out.
+Each minimum covers two edges of the domain's clock for the synchronizer, one edge for the synchronous reset, and the one-``half_clk``-cycle grant and restart handshakes between lanes and the output stage. The resets may be asserted in any order and together. After power-up the registers hold arbitrary values until ``dbg_rst_n`` has acted, so ``core_rst_n`` and ``trace_rst_n`` must not end before ``dbg_rst_n`` has been low for its minimum length after ``div_sync`` is first seen. Otherwise the lanes could run a few cycles on arbitrary enables, and the trace port could carry a sync word with an arbitrary timestamp.
 
 No port accepts a transfer while the logic behind it is in reset:
 

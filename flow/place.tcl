@@ -1,13 +1,14 @@
 source [file join [file dirname [info script]] common.tcl]
 source_settings place
-load_stage 5_global_place
+load_stage 5_scan
 read_constraints
 restrict_cells
 set_wire_models
 
 # placement repair
 estimate_parasitics -placement
-repair_design
+# scan_en is held by case analysis, and its buffer tree would be left out without -case_ports
+repair_design -case_ports
 
 # Sizing and buffering only: the logic stays as synthesized, which keeps
 # the equivalence proof of this netlist short.
