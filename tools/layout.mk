@@ -9,10 +9,11 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) TOP=$(TOP) \
     NETLIST=$(LAYOUT_NETLIST) SDC_FILES="$(LAYOUT_SDC)"
 LAYOUT_COMMON := flow/common.tcl flow/settings/common.tcl
 
-.PHONY: floorplan global-place place plan-check plan-check-bad layout-picture layout-always
+.PHONY: floorplan global-place scan-chains place plan-check plan-check-bad layout-picture layout-always
 
 floorplan: $(LAYOUT_DIR)/4_pdn.odb
 global-place: $(LAYOUT_DIR)/5_global_place.odb
+scan-chains: $(LAYOUT_DIR)/5_scan.odb
 place: $(LAYOUT_DIR)/6_place.odb
 
 # A stage runs again only when the content of its inputs changes: its sum file
@@ -33,7 +34,8 @@ $(eval $(call layout_stage,2_pins,pins,flow/settings/pins.tcl $(LAYOUT_DIR)/1_fl
 $(eval $(call layout_stage,3_macros,macros,flow/settings/floorplan.tcl flow/settings/macros.tcl $(LAYOUT_DIR)/2_pins.odb))
 $(eval $(call layout_stage,4_pdn,pdn,flow/settings/macros.tcl flow/settings/pdn.tcl $(LAYOUT_DIR)/3_macros.odb))
 $(eval $(call layout_stage,5_global_place,global_place,flow/settings/place.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/4_pdn.odb))
-$(eval $(call layout_stage,6_place,place,flow/settings/place.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/5_global_place.odb))
+$(eval $(call layout_stage,5_scan,scan,flow/settings/scan.tcl $(LAYOUT_DIR)/5_global_place.odb))
+$(eval $(call layout_stage,6_place,place,flow/settings/place.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/5_scan.odb))
 
 layout-always:
 

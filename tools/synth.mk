@@ -57,12 +57,18 @@ EQ_LAYOUT_NETLIST ?= $(BUILD)/layout/6_place.v
 EQ_LAYOUT_DIR := $(BUILD)/eqcheck_layout
 EQ_LIBERTY_LIST = $(call quoted_list,$(EQ_LIBERTY))
 
+# the scan stitching adds lockup latches that the synthesized netlist lacks, and the checker
+# refuses a register without a partner. They drive scan inputs alone, which scan_en held low
+# hides, so each becomes a wire from D to Q in the copy of the candidate.
+EQ_LOCKUP_LATCHES ?= scan_lockup_.*
+
 .PHONY: eqcheck-layout
 eqcheck-layout: $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_LAYOUT_DIR)
 	mkdir -p $(EQ_LAYOUT_DIR)/inputs
 	python3 tools/remove_port.py $(SYNTH_NETLIST) $(EQ_LAYOUT_DIR)/inputs/golden.v $(TOP) scan_out
 	python3 tools/remove_port.py $(EQ_LAYOUT_NETLIST) $(EQ_LAYOUT_DIR)/inputs/candidate.v $(TOP) scan_out
+	python3 tools/bypass_lockups.py $(EQ_LAYOUT_DIR)/inputs/candidate.v $(EQ_LAYOUT_DIR)/inputs/candidate.v '$(EQ_LOCKUP_LATCHES)'
 	printf '%s\n' "input_paths: ['inputs/golden.v', 'inputs/candidate.v']" \
 	    "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" \
 	    "liberty_files: [$(EQ_LIBERTY_LIST)]" "registers: paired" "clock: ['core_clk', 'scan_clk']" \
