@@ -37,4 +37,15 @@ Each row is one build of the whole design at full size. Slack is the worst at th
      - 62,090
      - see r02
 
-Records of the runs that decided something are beside this file: ``r01_size.rst`` and ``r02_first_placement.rst``.
+   * - r03
+     - f254008
+     - scan stitching, placement and repair
+     - +34.6
+     - 0
+     - not timed
+     - 0 (global route estimate)
+     - not run
+     - 66,208
+     - see r03
+
+Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst`` and ``r03_groups_and_scan.rst``.
