@@ -3,6 +3,8 @@ TOP := cobh_dte
 RTL_FILES := $(shell cat rtl/files.f)
 SIM_MODELS := $(shell cat rtl/sim/files.f)
 THREADS ?= 4
+# the kit as the flow installs it; FLOW_HOME may be unset outside a login shell
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all
