@@ -227,6 +227,7 @@ module cobh_dte_tb;
   // low samples. The driver keeps to this, and the check below flags any other disagreeing pulse.
   int     block_phase = -1;
   longint div_edge = 0;
+  longint div_first_edge = NEVER;
   longint trace_low_samples = 0;
   longint dbg_low_samples = 0;
 
@@ -243,6 +244,8 @@ module cobh_dte_tb;
     trace_low_samples = trace_rst_n === 1'b0 ? trace_low_samples + 1 : 0;
     dbg_low_samples = dbg_rst_n === 1'b0 ? dbg_low_samples + 1 : 0;
     if (div_sync === 1'b1) begin
+      if (div_first_edge == NEVER)
+        div_first_edge = div_edge;
       if (block_phase != int'(div_edge % 4) && !div_window(trace_low_samples, dbg_low_samples))
         fail($sformatf("div_sync at core edge %0d disagrees with the divider phase (%0s) while trace_rst_n has been low for %0d edges and dbg_rst_n for %0d",
                        div_edge, block_phase < 0 ? "not yet loaded" : $sformatf("wrap at edges %0d mod 4", block_phase),
@@ -350,7 +353,6 @@ module cobh_dte_tb;
   int        ts_slack_low = 0;
   int        ts_slack_high = 0;
   bit [63:0] sync_floor = 0;
-  bit        stale_sync_allowed = 0;
   bit        stale_active = 1;
   bit [63:0] stale_floor = 0;
   bit [63:0] stale_max = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -609,9 +611,11 @@ module cobh_dte_tb;
   longint       words_seen = 0;
   longint       sync_count = 0;
   longint       lane_words_since_sync = 0;
-  int           unscheduled_syncs = 0;
+  int           syncs_owed = 0;
+  int           syncs_optional = 0;
   longint       syncs_checked = 0;
   bit           interval_unknown = 1;
+  bit           tracing_started = 0;
   longint       rate_from = NEVER;
   longint       rate_to = NEVER;
   longint       rate_half_edges = 0;
@@ -730,8 +734,13 @@ module cobh_dte_tb;
     bit [63:0] stamp;
     stamp = data[63:0];
     sync_count++;
-    if (unscheduled_syncs > 0) begin
-      unscheduled_syncs--;
+    if (!tracing_started)
+      fail($sformatf("sync word with timestamp 0x%016h before tracing was first enabled", stamp));
+    if (syncs_owed > 0 || syncs_optional > 0) begin
+      if (syncs_owed > 0)
+        syncs_owed--;
+      else
+        syncs_optional--;
       interval_unknown = 1;
     end else if (!interval_unknown && lane_words_since_sync != reg_sync_interval)
       fail($sformatf("sync word after %0d lane words, SYNC_INTERVAL is %0d", lane_words_since_sync,
@@ -770,14 +779,6 @@ module cobh_dte_tb;
     words_seen++;
     if (at_edge >= rate_from && at_edge < rate_to)
       rate_words++;
-    // after power-up, a trace reset that ends before dbg_rst_n may let one sync word out with any timestamp
-    if (stale_sync_allowed) begin
-      stale_sync_allowed = 0;
-      if (data[127:124] === 4'd8 && data[123:64] === 60'd0) begin
-        $display("sync word with timestamp 0x%016h before the first enable after power-up", data[63:0]);
-        return;
-      end
-    end
     if ($isunknown(data)) begin
       fail($sformatf("trace word with unknown bits: %032h", data));
       return;
@@ -789,7 +790,7 @@ module cobh_dte_tb;
       sync_word(data, at_edge);
     else if (data[127] == 0) begin
       lane_words_since_sync++;
-      if (!interval_unknown && unscheduled_syncs == 0 && reg_control[0] && reg_sync_interval != 0
+      if (!interval_unknown && syncs_owed == 0 && syncs_optional == 0 && reg_control[0] && reg_sync_interval != 0
           && lane_words_since_sync > reg_sync_interval)
         fail($sformatf("%0d lane words without a sync word, SYNC_INTERVAL is %0d", lane_words_since_sync,
                        reg_sync_interval));
@@ -955,8 +956,13 @@ module cobh_dte_tb;
     if (!was_enabled && reg_control[0] && ts_known)
       sync_floor = ts_low_bound(at_edge);
     if (!was_enabled && reg_control[0]) begin
-      unscheduled_syncs++;
-      stale_sync_allowed = 0;
+      syncs_owed++;
+      tracing_started = 1;
+    end
+    // the enable's sync word may still be waiting for room, and then never comes
+    if (was_enabled && !reg_control[0]) begin
+      syncs_optional += syncs_owed;
+      syncs_owed = 0;
     end
     if ({address[11:2], 2'b00} == ADDRESS_SYNC_INTERVAL || (was_enabled && !reg_control[0]))
       interval_unknown = 1;
@@ -1170,7 +1176,8 @@ module cobh_dte_tb;
     holding = 0;
     expect_sync_first = 0;
     interval_unknown = 1;
-    unscheduled_syncs = 0;
+    syncs_owed = 0;
+    syncs_optional = 0;
     for (int lane = 0; lane < 8; lane++) begin
       main[lane].resync();
       late[lane].resync();
@@ -1185,7 +1192,7 @@ module cobh_dte_tb;
     trace_low_until = release_half + 4;
     if (history.current().trace_enable) begin
       expect_sync_first = 1;
-      unscheduled_syncs++;
+      syncs_owed++;
       if (ts_known)
         sync_floor = ts_low_bound(edge_count);
     end
@@ -1202,6 +1209,8 @@ module cobh_dte_tb;
     ahb_reset_until = NEVER;
     mirror_reset();
     interval_unknown = 1;
+    syncs_optional += syncs_owed;
+    syncs_owed = 0;
     stale_active = 1;
     stale_floor = ts_known ? sync_floor : 0;
     stale_max = ts_known ? ts_high_bound(fall + 20) : 64'hFFFF_FFFF_FFFF_FFFF;
@@ -1225,14 +1234,17 @@ module cobh_dte_tb;
     sync_floor = 0;
   endtask
 
-  // pins are low from time zero and each is released after its own number of edges
+  // pins are low from time zero and each is released after its own number of edges. The lane and trace
+  // resets may end only once dbg_rst_n has been low for 16 edges after the first div_sync.
   task automatic power_on(int core_edges, int trace_edges, int dbg_edges);
     int longest;
     longest = core_edges > trace_edges ? core_edges : trace_edges;
     longest = dbg_edges > longest ? dbg_edges : longest;
-    stale_sync_allowed = trace_edges < dbg_edges;
     for (int e = 1; e <= longest; e++) begin
       step();
+      if ((e == core_edges || e == trace_edges) && (e < div_first_edge + 16 || dbg_edges < div_first_edge + 16))
+        fail($sformatf("bench: a lane or trace reset ends after edge %0d, before dbg_rst_n has been low for 16 edges after the first div_sync",
+                       e));
       if (e == core_edges)
         core_reset_release();
       if (e == trace_edges) begin
@@ -1321,6 +1333,10 @@ module cobh_dte_tb;
       if (main[lane].restart_due)
         fail($sformatf("lane %0d: no restart record after a sync word while its tracing was enabled", lane));
     end
+    if (syncs_owed > 0)
+      fail($sformatf("%0d sync words for an enable or a trace reset never came", syncs_owed));
+    syncs_owed = 0;
+    syncs_optional = 0;
   endtask
 
   task automatic check_counters();
@@ -1589,6 +1605,116 @@ module cobh_dte_tb;
     end
   endtask
 
+  function automatic void schedule_misses(int lane, bit [11:0] pc, longint from, int count, int spacing);
+    for (int i = 0; i < count; i++) begin
+      burst_value++;
+      schedule(lane, from + spacing * i, 1, 2'd3, pc, 32'h1000_0000, {8{8'(burst_value % 255 + 1)}});
+    end
+  endfunction
+
+  // lane 0 alone with the output stalled: the enable's sync word, 64 lane words, the first interval sync
+  // word and 64 more lane words fill the output stage, so the second interval sync word falls due while
+  // it is full and must be the next word out
+  task automatic interval_sync_while_full();
+    longint syncs_before;
+    longint checked_before;
+    ready_mode = READY_LOW;
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0100);
+    ahb_write(ADDRESS_SYNC_INTERVAL, 64);
+    cycles(20);
+    capture_start();
+    syncs_before = sync_count;
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0101);
+    schedule_misses(0, 12'(random_below(4096)), last_write_edge + 10, OUTPUT_WORDS + 10, 3);
+    cycles(3 * (OUTPUT_WORDS + 10) + 80);
+    checked_before = syncs_checked;
+    drain();
+    capture_on = 0;
+    if (capture_lane.size() <= OUTPUT_WORDS || capture_lane[OUTPUT_WORDS] != 8)
+      fail($sformatf("interval sync word due while the output stage is full: word %0d out is not a sync word",
+                     OUTPUT_WORDS));
+    if (sync_count - syncs_before != 3 || syncs_checked - checked_before != 1)
+      fail($sformatf("interval sync word due while the output stage is full: %0d sync words, %0d checked against SYNC_INTERVAL, expected 3 and 1",
+                     sync_count - syncs_before, syncs_checked - checked_before));
+    ahb_write(ADDRESS_SYNC_INTERVAL, 0);
+  endtask
+
+  // the output stage holds 130 words of one miss each, lane 0 one more waiting and one open, and every
+  // other lane its restart word waiting and one miss open. Tracing is then disabled and enabled again. The
+  // enable's sync word must be the next word out, and in every lane the restart group that does not fit in
+  // the open word waits in the formatter, so that of the accesses that follow the queue takes four and the
+  // skid one.
+  task automatic enable_while_full();
+    longint    start;
+    longint    opened;
+    longint    first;
+    longint    syncs_before;
+    longint    j;
+    int        held;
+    int        looked_up;
+    int        expected;
+    bit [11:0] pc [8];
+    for (int lane = 0; lane < 8; lane++)
+      pc[lane] = 12'(random_below(4096));
+    ready_mode = READY_LOW;
+    step();
+    start = edge_count + 3;
+    schedule_misses(0, pc[0], start, OUTPUT_WORDS + 2, 3);
+    cycles(3 * (OUTPUT_WORDS + 2) + 60);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
+    opened = last_write_edge + 40;
+    for (int lane = 1; lane < 8; lane++)
+      schedule_misses(lane, pc[lane], opened, 1, 1);
+    cycles(60);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_FF00);
+    cycles(8);
+    syncs_before = sync_count;
+    ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
+    first = last_write_edge + 12;
+    for (int lane = 0; lane < 8; lane++)
+      schedule_misses(lane, pc[lane], first, 16, 1);
+    cycles(60);
+    capture_start();
+    drain();
+    capture_on = 0;
+    held = 0;
+    for (int i = 0; i < OUTPUT_WORDS + 2; i++) begin
+      j = access_at(0, start + 3 * i);
+      held += j >= 0 && logs[0].entry[j].outcome == LOOKED_UP;
+    end
+    for (int lane = 1; lane < 8; lane++) begin
+      j = access_at(lane, opened);
+      held += j >= 0 && logs[lane].entry[j].outcome == LOOKED_UP;
+    end
+    if (held != OUTPUT_WORDS + 9)
+      fail($sformatf("enable while the output stage is full: %0d of the %0d misses before the enable looked up",
+                     held, OUTPUT_WORDS + 9));
+    if (capture_lane.size() <= OUTPUT_WORDS || capture_lane[OUTPUT_WORDS] != 8)
+      fail($sformatf("enable while the output stage is full: word %0d out is not the enable's sync word", OUTPUT_WORDS));
+    if (sync_count - syncs_before != 1)
+      fail($sformatf("enable while the output stage is full: %0d sync words, expected one", sync_count - syncs_before));
+    expected = QUEUE_RECORDS + SKID_DEPTH;
+    for (int lane = 0; lane < 8; lane++) begin
+      looked_up = 0;
+      for (int i = 0; i < 16; i++) begin
+        j = access_at(lane, first + i);
+        if (j < 0) begin
+          fail($sformatf("bench: no lane %0d access at edge %0d", lane, first + i));
+          continue;
+        end
+        looked_up += logs[lane].entry[j].outcome == LOOKED_UP;
+      end
+      for (int i = 0; i < 16; i++) begin
+        j = access_at(lane, first + i);
+        if (j >= 0 && (logs[lane].entry[j].outcome == LOOKED_UP) != (i < expected)) begin
+          fail($sformatf("enable while the output stage is full: lane %0d looked up %0d of the 16 accesses after its restart, expected the first %0d",
+                         lane, looked_up, expected));
+          break;
+        end
+      end
+    end
+  endtask
+
   task automatic run_stall();
     longint offsets [$];
     longint window_from;
@@ -1626,6 +1752,11 @@ module cobh_dte_tb;
       offsets.push_back(371);
       stall_burst($sformatf("five accesses in six cycles, cycle %0d idle", idle), offsets, 0, "3");
     end
+    check_counters();
+
+    // sync words and a restart group while the output stage is full
+    interval_sync_while_full();
+    enable_while_full();
     check_counters();
 
     // full rate misses, then only filtered accesses after the stall
@@ -1781,27 +1912,54 @@ module cobh_dte_tb;
     drain();
     check_counters();
 
-    // disable a lane, or all tracing, with a lone access issued around the edge where tracing falls;
-    // a traced one must have its record out before the lane goes idle
+    // enable every lane, then disable every lane or all tracing while a traced store or a filtered load is
+    // issued around the edge where tracing falls, six cycles after a traced store whose record is already in
+    // the open word. Each lane sends exactly two words: its restart alone, closed after 32 cycles, and the
+    // records of both accesses, which fit in one word that the disable closes once the later one is in it.
+    ahb_write(ADDRESS_SYNC_INTERVAL, 0);
+    ahb_write(ADDRESS_FILTER, 32'h20);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
+    cycles(40);
     for (int d = 0; d <= 8; d++)
-      for (int whole = 0; whole < 2; whole++) begin
-        ready_mode = d % 2 == 0 ? READY_HIGH : READY_RANDOM;
-        ready_percent = 50;
-        ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
-        cycles(80);
-        step();
-        q = quarter_at_or_after(edge_count + 1) + 8;
-        schedule(5, q - d, 0, 2'd3, 12'(random64()), 32'h1000_0000, random64());
-        ahb_write(ADDRESS_CONTROL, whole ? 32'h0000_FF00 : 32'h0000_DF01);
-        if (last_write_edge != q)
-          fail($sformatf("bench: disable landed at edge %0d, planned %0d", last_write_edge, q));
-        cycles(120);
-        drain();
-        j = access_at(5, q - d);
-        if (j >= 0 && logs[5].entry[j].classes == TRACED && logs[5].entry[j].outcome != LOOKED_UP)
-          fail($sformatf("disable with a lone access: lane 5 access %0d at edge %0d, %0d before the disable, has no record",
-                         j, q - d, d));
-      end
+      for (int whole = 0; whole < 2; whole++)
+        for (int filtered = 0; filtered < 2; filtered++) begin
+          bit [11:0] pc;
+          int        words;
+          ready_mode = d % 2 == 0 ? READY_HIGH : READY_RANDOM;
+          ready_percent = 50;
+          capture_start();
+          ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
+          cycles(100);
+          step();
+          q = quarter_at_or_after(edge_count + 17) + 8;
+          for (int lane = 0; lane < 8; lane++) begin
+            pc = 12'(random64());
+            schedule(lane, q - d - 6, 1, 2'd3, pc, 32'h1000_0000, 64'(1 + random_below(255)));
+            schedule(lane, q - d, !filtered, 2'd3, pc ^ 12'h001, 32'h1000_0000, 64'(1 + random_below(255)));
+          end
+          while (quarter_at_or_after(edge_count + 1) != q - 8)
+            step();
+          ahb_write(ADDRESS_CONTROL, whole ? 32'h0000_FF00 : 32'h0000_0001);
+          if (last_write_edge != q)
+            fail($sformatf("bench: disable landed at edge %0d, planned %0d", last_write_edge, q));
+          cycles(120);
+          drain();
+          capture_on = 0;
+          for (int lane = 0; lane < 8; lane++) begin
+            j = access_at(lane, q - d);
+            if (j >= 0 && logs[lane].entry[j].classes == TRACED && logs[lane].entry[j].outcome != LOOKED_UP)
+              fail($sformatf("disable with a late access: lane %0d access %0d at edge %0d, %0d before the disable, has no record",
+                             lane, j, q - d, d));
+            words = 0;
+            foreach (capture_lane[i])
+              words += capture_lane[i] == lane;
+            if (words != 2)
+              fail($sformatf("enable, then disable %0d cycles after a %s access: lane %0d sent %0d words, expected two",
+                             d, filtered ? "filtered" : "traced", lane, words));
+          end
+        end
+    ahb_write(ADDRESS_FILTER, 32'h30);
+    ahb_write(ADDRESS_SYNC_INTERVAL, 48);
 
     // disable as the last word is offered, then enable again; every word must leave exactly once
     for (int d = 1; d <= 8; d++)
@@ -1861,8 +2019,8 @@ module cobh_dte_tb;
       for (int lane = 0; lane < 8; lane++) begin
         high = 5'(random_below(32));
         pc = {high, 7'(s) ^ {2'b11, high}};
-        first = random64() | 64'h1;
-        second = random64() | 64'h100;
+        first = 64'(1 + random_below(255)) << (8 * random_below(4));
+        second = 64'(1 + random_below(255)) << (8 * (4 + random_below(4)));
         case (pattern)
           0: begin
             schedule(lane, t, 0, 3, pc, 32'h1000_0000, first);
@@ -1945,16 +2103,20 @@ module cobh_dte_tb;
     ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
     cycles(60);
 
-    // first accesses to fresh sets
-    for (int round = 0; round < 3; round++) begin
-      fresh_set_round(round * 3);
+    // first accesses to fresh sets, each set of each lane in every pattern; one-byte values keep the
+    // records short, so that the output keeps up and every access is looked up
+    t = edge_count + 1;
+    for (int round = 0; round < 8; round++) begin
+      fresh_set_round(round);
       cycles(40);
       ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
       cycles(20);
       ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
       cycles(60);
     end
+    first = edge_count;
     drain();
+    check_looked_up(t, first, "first accesses to fresh sets");
     check_counters();
 
     // restarts from frequent sync words, spread by lane 1's random words, land in rounds of A=1, B, A=1
@@ -2145,14 +2307,14 @@ module cobh_dte_tb;
     check_counters();
   endtask
 
-  // the first div_sync needs trace_rst_n and dbg_rst_n low for 17 edges, so they are released after it at
-  // edges 17 and 21; trace_ready is high so that the sync word that this order may let out leaves before
-  // tracing is enabled
+  // the first div_sync comes at edge 17, once trace_rst_n and dbg_rst_n have been low long enough for a new
+  // phase. The trace and lane resets end 16 edges later and ahead of dbg_rst_n, so no sync word may leave
+  // before tracing is enabled.
   task automatic run_reset_together();
     watchdog_edges = 40000;
     div_phase = 1;
     ready_mode = READY_HIGH;
-    power_on(8, 17, 21);
+    power_on(34, 33, 37);
     if (block_phase != div_phase)
       fail("bench: no div_sync before the resets ended");
     cycles(8);
