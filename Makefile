@@ -17,7 +17,7 @@ include tools/scan.mk
 
 # sign-off command, each use with its own output folder
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model model-test signoff-function signoff-early
 
