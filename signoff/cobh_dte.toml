@@ -2,10 +2,15 @@ include = "signoff/cobh_dte.limits.toml"
 design = "design.json"
 patience = 3
 
+# a run may point these at a saved build with -D
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/layout"
+
 [files]
-synth = "build/synth/cobh_dte.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth_dir/cobh_dte.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
 
 [[mode]]
 name = "func"
