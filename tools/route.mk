@@ -1,0 +1,84 @@
+# stages after placement
+CTS_ARGS ?= -max_skew 40 -no_gate_clones
+# The router leaves shorts at the macro pins, and the extraction keeps no
+# parasitics of a layout with shorts unless told to.
+EXTRACT_ARGS ?= -allow_connection_faults
+
+ROUTE_ENV = $(LAYOUT_ENV) CTS_ARGS="$(CTS_ARGS)" EXTRACT_ARGS="$(EXTRACT_ARGS)"
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/settings/corners.tcl flow/clock_tree.tcl
+
+# A stage runs again only when the content of its inputs or options changes,
+# as in layout.mk; the fourth argument names other constraints.
+define route_stage
+$(LAYOUT_DIR)/$(1).sum: $(ROUTE_COMMON) flow/$(2).tcl $(3) layout-always
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@{ sha256sum $(ROUTE_COMMON) flow/$(2).tcl $(3); echo "$(CTS_ARGS) $(EXTRACT_ARGS) $(4)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
+	$(ROUTE_ENV) $(if $(4),SDC_FILES="$(4)") laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/$(2).tcl \
+	    > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
+endef
+
+.PHONY: cts
+cts: $(LAYOUT_DIR)/7_cts.odb
+
+$(eval $(call route_stage,7_cts,cts,flow/settings/cts.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/6_place.odb))
+
+.PHONY: repair
+repair: $(LAYOUT_DIR)/8_repair.odb
+$(eval $(call route_stage,8_repair,repair,flow/settings/cts.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/7_cts.odb))
+
+SHIFT_SDC_INPUTS := constraints/shift.sdc constraints/boundary.sdc
+
+.PHONY: shift-hold global-route
+shift-hold: $(LAYOUT_DIR)/9_shift_hold.odb
+global-route: $(LAYOUT_DIR)/10_global_route.odb
+$(eval $(call route_stage,9_shift_hold,shift_hold,flow/settings/cts.tcl $(SHIFT_SDC_INPUTS) $(LAYOUT_DIR)/8_repair.odb,constraints/shift.sdc))
+$(eval $(call route_stage,10_global_route,global_route,flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/9_shift_hold.odb))
+
+.PHONY: route finish
+route: $(LAYOUT_DIR)/11_route.odb
+finish: $(LAYOUT_DIR)/final.odb
+$(eval $(call route_stage,11_route,route,flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/10_global_route.odb))
+$(eval $(call route_stage,final,finish,flow/settings/cts.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/11_route.odb))
+
+# GDS: the routed DEF with the kit's cell layouts, streamed by the open layout viewer
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) -rd macros=fakeregfile_128x64 \
+	    -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$(LAYOUT_DIR)/final.part.gds > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; rm -f $(LAYOUT_DIR)/final.part.gds; exit 1; }
+	mv $(LAYOUT_DIR)/final.part.gds $@
+	tail -n 1 $(LAYOUT_DIR)/logs/gds.log
+
+.PHONY: gds clock-report clock-report-bad
+gds: $(LAYOUT_DIR)/final.gds
+
+# Clock insertion, skew, crossing spread and slew in both modes at both
+# corners; every run goes ahead, and any miss or failed run fails the target.
+# CLOCK_LIMITS replaces limits, as in CLOCK_LIMITS="max_skew=40".
+CLOCK_DB ?= $(LAYOUT_DIR)/final.odb
+CLOCK_SPEF ?= $(LAYOUT_DIR)/final.spef
+CLOCK_LIMITS ?=
+CLOCK_DIR ?= $(LAYOUT_DIR)/reports/clock
+clock_run = $(LAYOUT_ENV) DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) CLOCK_LIMITS="$(CLOCK_LIMITS)" $(1) \
+    laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/clock_report.tcl
+
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	    name=$${mode}_$$corner; rm -f $(CLOCK_DIR)/$$name.rpt; \
+	    $(call clock_run,MODE=$$mode CORNER=$$corner SDC_FILES=constraints/$$mode.sdc REPORT=$(CLOCK_DIR)/$$name.rpt \
+	        PAIRS=$(CLOCK_DIR)/crossing_pairs_$$corner.txt) > $(CLOCK_DIR)/$$name.log 2>&1 || status=1; \
+	    if [ -f $(CLOCK_DIR)/$$name.rpt ]; then cat $(CLOCK_DIR)/$$name.rpt; else tail -n 20 $(CLOCK_DIR)/$$name.log; status=1; fi; \
+	    grep -q '^clock targets met' $(CLOCK_DIR)/$$name.rpt 2>/dev/null || status=1; echo; \
+	done; done; exit $$status
+
+# the measurement must fail on a tightened skew limit, and say why
+clock-report-bad: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_DIR)/bad
+	@if $(call clock_run,MODE=func CORNER=SS SDC_FILES=constraints/func.sdc REPORT=$(CLOCK_DIR)/bad/func_SS.rpt \
+	        PAIRS=$(CLOCK_DIR)/bad/crossing_pairs.txt CLOCK_LIMITS=max_skew=10) > $(CLOCK_DIR)/bad/func_SS.log 2>&1; then \
+	    echo "the clock measurement passed a skew limit of 10 ps"; exit 1; fi
+	@grep '^FAIL' $(CLOCK_DIR)/bad/func_SS.rpt
+	@grep -q '^FAIL .*skew .* over 10 ps' $(CLOCK_DIR)/bad/func_SS.rpt
