@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/scan.mk
+include tools/route.mk
 
 # sign-off command, each use with its own output folder
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
@@ -35,3 +36,15 @@ signoff-early: $(LAYOUT_DIR)/6_place.odb
 	$(SIGNOFF) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
 
 ci: model-test signoff-function place eqcheck eqcheck-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad
+
+# the whole sign-off from a clean checkout to GDS, then the project's own checks on the final
+# layout; every step runs, and any failure fails the target
+.PHONY: signoff
+signoff: $(LAYOUT_DIR)/final.gds
+	@status=0; \
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	$(MAKE) power-on power-on-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	$(MAKE) clock-report clock-report-bad || status=1; \
+	$(MAKE) plan-check plan-check-bad || status=1; \
+	exit $$status

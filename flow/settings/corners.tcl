@@ -1,0 +1,2 @@
+# timing corners after placement, slow first
+set corners {SS FF}
