@@ -50,6 +50,11 @@ stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave handles each beat as a single transfer and ignores protection and locking, as the interface states; htrans[1] alone tells an active transfer"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
