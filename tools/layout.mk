@@ -39,6 +39,10 @@ $(eval $(call layout_stage,6_place,place,flow/settings/place.tcl $(LAYOUT_SDC_IN
 
 layout-always:
 
+# each stage writes its DEF and netlist with its database, and the scan stage the chain order
+$(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
+$(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/5_scan.odb ;
+
 # the placed design and the settings against the floorplan targets
 PLAN_CHECK = python3 flow/check_plan.py --platform $(PLATFORM_DIR) --settings flow/settings \
     --limits signoff/$(TOP).limits.toml
