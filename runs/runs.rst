@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one build of the whole design at full size. Slack is the worst at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, before the clock tree, so clocks are ideal and hold is not yet meaningful. Area is the standard-cell area in um2 without macros.
+Each row is one build of the whole design at full size. Slack is the worst at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation; up to r03 it is taken before the clock tree, with ideal clocks and no hold, and r04 gives sign-off's figures on the extracted layout. Area is the standard-cell area in um2 without macros.
 
 .. list-table::
    :header-rows: 1
@@ -48,4 +48,15 @@ Each row is one build of the whole design at full size. Slack is the worst at th
      - 66,208
      - see r03
 
-Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst`` and ``r03_groups_and_scan.rst``.
+   * - r04
+     - d8866a8
+     - routing, GDS, whole sign-off
+     - +18.3 (sign-off, all clocks)
+     - 0
+     - +2.1 (sign-off)
+     - 0 at global route
+     - 2,191 router, 3 DRC, 7 shorts
+     - 76,436
+     - see r04
+
+Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst`` ``r03_groups_and_scan.rst`` and ``r04_first_route.rst``.
