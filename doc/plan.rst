@@ -36,7 +36,7 @@ Units
      - ``quarter_clk``
      - AHB-Lite slave, configuration registers, timestamp, counter read path
 
-The eight lanes are identical instances of one module with the core number as a constant input. One flat level is used because about 58,500 cells place, route and sign off in well under an hour on this kit, while a hardened lane would add abstracts, a second grid level and flat timing for no gain.
+The eight lanes are identical instances of one module with the core number as a constant input. One flat level is used because about 63,000 cells place, route and sign off in well under an hour on this kit, while a hardened lane would add abstracts, a second grid level and flat timing for no gain.
 
 Lane pipeline
 -------------
@@ -462,7 +462,7 @@ Size estimate
 
 The size figure is the count of placed instances after placement and its repair, macros included and taps, endcaps, fill and decap left out. The clock trees and hold repair come on top and are reported beside it. Hold at the 18 macros' 1,440 driven inputs and on the shift paths is the largest of these, and the early macro clocks and the chain order along tree leaves reduce it.
 
-Each skid entry holds about 110 flops with their gate and select logic, about 225 cells, so each unit of ``SKID_DEPTH`` was planned to move the total by 8 x 225 = 1,800 cells. The first synthesis gave about 58,500 instances at depth 1 and 1,100 to 2,000 more for each further unit, so the table above was low by about 10%, and no depth brings the figure to 50,000. ``SKID_DEPTH`` is therefore 1, the depth nearest 50,000, and the planned size is corrected to about 58,500 instances from synthesis. The design is neither padded nor cut to reach a size. The synthesized counts are recorded with their runs.
+Each skid entry holds about 110 flops with their gate and select logic, about 225 cells, so each unit of ``SKID_DEPTH`` was planned to move the total by 8 x 225 = 1,800 cells. The first synthesis gave about 58,500 instances at depth 1 and 1,100 to 2,000 more for each further unit, so the table above was low by about 10%, and no depth brings the figure to 50,000. ``SKID_DEPTH`` is therefore 1, the depth nearest 50,000, and the planned size is corrected to about 58,500 instances from synthesis. Record groups (see Formatter and packer) later added a wider group register and a 124-bit shift into the open word, about 4,400 instances, so the planned size is now about 63,000 instances from synthesis and about 66,000 after placement repair. The design is neither padded nor cut to reach a size. The synthesized counts are recorded with their runs.
 
 Protocol models
 ---------------
