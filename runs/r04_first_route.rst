@@ -84,7 +84,7 @@ Stages
 Sign-off
 --------
 
-Passed: lock, design, bench, coverage (99.7% of lines, 98.9% of branches), gatesim (22 of 22), size, equiv, rtl, crossings, placement, macros, grid, parasitics, corners, slack (36 of 36: worst setup +18.3 ps, worst hold +2.1 ps), electrical (13 of 13), power and ir. Failed:
+Passed: lock, design, bench, coverage (99.7% of lines, 98.9% of branches), gatesim (22 of 22), size, equiv, rtl, crossings, placement, macros, grid, parasitics, corners, slack (36 of 36: worst setup +18.3 ps, worst hold +2.1 ps), electrical (13 of 13), power, ir, clocks (16 of 16), sdc, constrained and exceptions. Failed:
 
 .. code-block:: text
 
@@ -99,6 +99,6 @@ Passed: lock, design, bench, coverage (99.7% of lines, 98.9% of branches), gates
            fail rule/M4.W.5: 2 of 'Min. horizontal width of M4 : 44nm' at (158.86, 70.04) in cobh_dte
            fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (185.15, 100.66) in cobh_dte
 
-The sdc, constrained, exceptions and clocks checks had not ended after 60 minutes of the run (one timing audit session on the routed design, single-threaded), so they have no verdict on this layout; they passed in the early run on the placed design, and the project's own clock measurement above passed.
+The sdc, constrained, exceptions and clocks checks passed too, after a single-threaded timing audit of 65 minutes. The run ended "SIGNOFF FAIL cobh_dte (not signed off): 24 passed; failed: structure, routing, drc, lvs, record"; record failed because no run is recorded in runs/signoff.csv yet.
 
 The unread inputs are the AHB-Lite signals that the interface says are not used; they are now listed with that reason. The routing markers are the main open item. 97% of them lie within 0.5 um of a macro's pin edge: the macro abstract's 24 nm M4 signal pins stand 0 to 24 nm from its wide M4 supply stripes, against the 72 nm that the technology asks for, so about three pins in five cannot be reached without a marker. The seven shorts and the three DRC markers sit at the same pin columns (for example at x = 185.1 um, the east FIFO macro). Extraction had to allow the resulting connection faults, so the final timing rests on a layout with those shorts. Not tried yet: pin access from M5 with the M4 supply stripes of the macro left alone, a wider halo on the pin side, and routing the pin columns first.
