@@ -51,7 +51,7 @@ The plan was reviewed before design work by working concrete cases through it, i
      - A plain two-bit divider made ``quarter_clk`` rise on a falling ``half_clk`` edge, while ``-divide_by`` definitions timed quarter to half paths at 2,222 ps where they had 1,111 ps.
      - medium
      - Divided clocks are gated branches of the core tree that pulse at the counter wrap, defined with ``-edges``.
-     - assertion in the clock unit that every quarter_clk edge is a half_clk edge (checked by the simulator poppy); bench check that trace outputs change only at half_clk edges and AHB outputs only at quarter_clk edges; sign-off timing in ``func`` mode, planned
+     - assertion in the clock unit that every quarter_clk edge is a half_clk edge (checked by the simulator); bench check that trace outputs change only at half_clk edges and AHB outputs only at quarter_clk edges; sign-off timing in ``func`` mode, planned
    * - L5
      - The record path and packer needed about 700 flops per lane rather than 500, so the size estimate was low.
      - medium
