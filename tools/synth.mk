@@ -7,7 +7,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(SYNTH_THREADS) \
     SYNTH_VT="$(SYNTH_VT)" SKID_DEPTH=$(SKID_DEPTH) SDC_FILE=constraints/func.sdc RTL_FILES="$(RTL_FILES)"
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_DIR)/cell_count.txt
 
@@ -35,7 +35,7 @@ EQ_IGNORED_CELLS ?=
 
 # the checker refuses inputs in its working folder and paths through links, so it runs in the
 # real folder with its inputs one level below
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/inputs
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
@@ -62,8 +62,8 @@ EQ_LIBERTY_LIST = $(call quoted_list,$(EQ_LIBERTY))
 # hides, so each becomes a wire from D to Q in the copy of the candidate.
 EQ_LOCKUP_LATCHES ?= scan_lockup_.*
 
-.PHONY: eqcheck-layout
-eqcheck-layout: $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence-layout
+equivalence-layout: $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_LAYOUT_DIR)
 	mkdir -p $(EQ_LAYOUT_DIR)/inputs
 	python3 tools/remove_port.py $(SYNTH_NETLIST) $(EQ_LAYOUT_DIR)/inputs/golden.v $(TOP) scan_out
