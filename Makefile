@@ -35,7 +35,7 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/6_place.odb
 	$(SIGNOFF) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
 
-ci: model-test signoff-function place eqcheck eqcheck-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad
+ci: model-test signoff-function place equivalence equivalence-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks on the final
 # layout; every step runs, and any failure fails the target
