@@ -5,9 +5,18 @@ LAYOUT_SDC ?= constraints/func.sdc
 # the functional constraints source the boundary file
 LAYOUT_SDC_INPUTS ?= constraints/func.sdc constraints/boundary.sdc
 
+ABSTRACT_DIR ?= $(LAYOUT_DIR)/abstracts
+MACRO_ABSTRACTS := $(ABSTRACT_DIR)/fakeregfile_128x64.lef
+
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) TOP=$(TOP) \
-    NETLIST=$(LAYOUT_NETLIST) SDC_FILES="$(LAYOUT_SDC)"
+    NETLIST=$(LAYOUT_NETLIST) SDC_FILES="$(LAYOUT_SDC)" ABSTRACT_DIR=$(ABSTRACT_DIR)
 LAYOUT_COMMON := flow/common.tcl flow/settings/common.tcl
+
+# the register file's abstract with its supply stripes clear of the pins
+$(ABSTRACT_DIR)/%.lef: flow/macro_abstract.py $(PLATFORM_DIR)/lef/%.lef
+	@mkdir -p $(ABSTRACT_DIR)
+	python3 flow/macro_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --lef $(PLATFORM_DIR)/lef/$*.lef --out $@
 
 .PHONY: floorplan global-place scan-chains place plan-check plan-check-bad layout-picture layout-always
 
@@ -29,7 +38,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
 	    > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,flow/settings/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_INPUTS)))
+$(eval $(call layout_stage,1_floorplan,floorplan,flow/settings/floorplan.tcl $(MACRO_ABSTRACTS) $(LAYOUT_NETLIST) $(LAYOUT_SDC_INPUTS)))
 $(eval $(call layout_stage,2_pins,pins,flow/settings/pins.tcl $(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,macros,flow/settings/floorplan.tcl flow/settings/macros.tcl $(LAYOUT_DIR)/2_pins.odb))
 $(eval $(call layout_stage,4_pdn,pdn,flow/settings/macros.tcl flow/settings/pdn.tcl $(LAYOUT_DIR)/3_macros.odb))
@@ -63,7 +72,7 @@ plan-check-bad:
 layout-picture: $(LAYOUT_DIR)/6_place.png
 
 $(LAYOUT_DIR)/6_place.png: $(LAYOUT_DIR)/6_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LAYOUT_DIR)/6_place.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) DEF=$(LAYOUT_DIR)/6_place.def \
 	    IMAGE=$@ CONGESTION_IMAGE=$(LAYOUT_DIR)/6_place_congestion.png \
 	    openroad -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; rm -f $@; exit 1; }

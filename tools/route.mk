@@ -45,7 +45,7 @@ $(eval $(call route_stage,final,finish,flow/settings/cts.tcl $(LAYOUT_SDC_INPUTS
 
 # GDS: the routed DEF with the kit's cell layouts, streamed by the open layout viewer
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/stream_gds.py
-	klayout -zz -r flow/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) -rd macros=fakeregfile_128x64 \
+	klayout -zz -r flow/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) -rd abstract_dir=$(ABSTRACT_DIR) -rd macros=fakeregfile_128x64 \
 	    -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$(LAYOUT_DIR)/final.part.gds > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; rm -f $(LAYOUT_DIR)/final.part.gds; exit 1; }
 	mv $(LAYOUT_DIR)/final.part.gds $@
