@@ -38,11 +38,13 @@ signoff-early: $(LAYOUT_DIR)/6_place.odb
 ci: model-test signoff-function place equivalence equivalence-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks on the final
-# layout; every step runs, and any failure fails the target
+# layout; every step runs, and any failure fails the target. RECORD=--record renews
+# runs/signoff.csv from the run.
+RECORD ?=
 .PHONY: signoff
 signoff: $(LAYOUT_DIR)/final.gds
 	@status=0; \
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	$(MAKE) power-on power-on-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	$(MAKE) clock-report clock-report-bad || status=1; \

@@ -1,7 +1,7 @@
 Cobh-DTE design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models and the bench are T1 to T3. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
+The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models and the bench are T1 to T3, and those found by the layout runs P1. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ The plan was reviewed before design work by working concrete cases through it, i
      - A lane clock gate driven by the enable alone never clocked a reset of a disabled lane, and a word granted as the lane was disabled stayed offered and was granted again after re-enable.
      - high
      - A gate's enable includes its group's reset and every pending handshake.
-     - handoff model; bench run ``enable`` (disable as a word is offered, disable with a lone access); four-state run from power-on with lanes disabled, planned
+     - handoff model; bench run ``enable`` (disable as a word is offered, disable with a lone access); four-state simulation of the final netlist from power-on, with every lane left disabled after reset (``make power-on``)
    * - L3
      - After a stall with drops the core retired no more traced accesses, so the pending drop count waited forever or was blamed on a later capture.
      - medium
@@ -51,7 +51,7 @@ The plan was reviewed before design work by working concrete cases through it, i
      - A plain two-bit divider made ``quarter_clk`` rise on a falling ``half_clk`` edge, while ``-divide_by`` definitions timed quarter to half paths at 2,222 ps where they had 1,111 ps.
      - medium
      - Divided clocks are gated branches of the core tree that pulse at the counter wrap, defined with ``-edges``.
-     - assertion in the clock unit that every quarter_clk edge is a half_clk edge (checked by the simulator); bench check that trace outputs change only at half_clk edges and AHB outputs only at quarter_clk edges; sign-off timing in ``func`` mode, planned
+     - assertion in the clock unit that every quarter_clk edge is a half_clk edge (checked by the simulator); bench check that trace outputs change only at half_clk edges and AHB outputs only at quarter_clk edges; sign-off timing in ``func`` mode, run r04
    * - L5
      - The record path and packer needed about 700 flops per lane rather than 500, so the size estimate was low.
      - medium
@@ -61,17 +61,17 @@ The plan was reviewed before design work by working concrete cases through it, i
      - Hold at the 1,440 macro inputs and on about 16,900 shift paths could add 5,000 to 11,000 delay cells, and eight single macro columns cut every row nine times.
      - medium
      - The size figure counts placed instances with tree and hold cells reported beside it; macros are clocked about 40 ps early; chains follow tree leaves; stacks of lanes 2k and 2k+1 stand back to back.
-     - CI floorplan check of macro orientation and keep-outs, run r02; hold cell count after the clock tree, planned
+     - CI floorplan check of macro orientation and keep-outs, run r02; hold cells counted after the clock tree in run r04 (4,371 functional, 2,375 shift)
    * - B2
      - A flop divider clocked early enough for 420 ps at the divided sinks broke the 80 ps skew of ``core_clk``, and clocking it within the window put the divided sinks near 600 ps.
      - high
      - No divider flop in the clock path; the divided branches follow their gates with about 70 ps of added delay.
-     - insertion and skew script on the routed layout, per tree and at crossing flops, planned
+     - insertion and skew script on the routed layout, per tree and at crossing flops (``make clock-report``), run r04
    * - B3
      - Separate scan muxes on the divided clocks made ``scan_clk`` bypass the divider branches, so shift insertion there was about 205 ps and crossing pairs spread by 100 to 180 ps.
      - medium
      - One scan mux at the root; the gates' test enable is ``scan_en``, so shift uses the functional branches.
-     - insertion and skew script in ``shift`` mode, planned; sign-off timing in ``shift`` mode, planned
+     - insertion and skew script in ``shift`` mode and sign-off timing in ``shift`` mode, run r04
    * - S1
      - A restart record did not say which access it preceded, so a decoder could not resume after a count overflow, a trace reset, an enable in running code or a join in mid-stream.
      - high
@@ -107,3 +107,8 @@ The plan was reviewed before design work by working concrete cases through it, i
      - high
      - The registered enable is part of the lane clock gate's enable.
      - bench run ``enable``; a directed check of re-enable after an idle disable, planned
+   * - P1
+     - The kit's abstract of ``fakeregfile_128x64`` starts its 96 nm M4 supply stripes 24 nm east of the pin column, where wide M4 needs 72 nm to other metal. 150 of the 210 pins stand beside a stripe, so every wire that lands on one breaks the spacing rule, and the router's patches there shorted signals to the supplies (run r04: 2,191 router markers, 7 LVS shorts).
+     - high
+     - The layout and sign-off read a copy of the abstract, made at build time, whose stripes start 72 nm east of the pins, as the kit's 64x64 register file has them. Pins, size and obstructions stay as the kit has them.
+     - router and LVS checks of sign-off, run r05

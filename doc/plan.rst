@@ -218,6 +218,8 @@ Memories
 
 Each is a ``fakeregfile_128x64`` (128 words of 64 bits, one read and one write port, 8.36 um by 33.6 um, all signal pins on its west edge on M4) behind the ``ram_128x64`` wrapper, which ties both macro clocks together and the write mask high. The kit's behavioural model has the wrong ports, so the project simulates its own, which returns unknown data for a read of the address written at the same edge and for a read with the enable low. The kit's Liberty for the macro is typical only (218 ps clock to output, 50 ps setup and hold). Sign-off applies a 10% derate, so the macro read arrives about 240 ps after its edge at the slow corner. Every figure in this document that rests on the macro timing is an estimate.
 
+The kit's abstract of the macro starts its 96 nm wide M4 supply stripes 24 nm east of the pin column, while wide M4 needs 72 nm to any other metal, so a wire that lands on 150 of the 210 pins breaks the spacing rule (review finding P1). The kit's 64x64 register file starts its stripes 72 nm from its pins. The layout and sign-off therefore read a copy of the abstract that ``flow/macro_abstract.py`` writes at build time, with the stripes starting 72 nm east of the pins and the pins, size and obstructions unchanged. The macro has no drawn layout, so the GDS does not change, and the abstract of any real macro that replaces this one must keep the same spacing.
+
 Floorplan
 ---------
 
@@ -257,7 +259,7 @@ The eight lanes are vertical strips under their own pin groups, each 112 x 0.179
 Macro stacks
 ~~~~~~~~~~~~
 
-The two way macros of a lane are stacked vertically just below the ingress band, their origins on a 2.16 um grid (a common multiple of the 0.27 um row height and the 0.048 um M4 pitch of the macro pins), so the two ways stand 0.96 um apart. Lanes 0 and 1, 2 and 3, 4 and 5, and 6 and 7 place their stacks back to back on the boundary between their strips, so that each double column is 16.72 um wide and 68.2 um tall. The even lane's macros are in R0 with their west-edge pins facing into its own strip, and the odd lane's are mirrored (MY) so that their pins face east into its strip. Four double columns cut the rows half as often as eight single ones, and each lane keeps a logic channel of about 8 um beside its stack and the whole strip width above and below it. The two FIFO macros stand back to back in the same way under the trace data pins.
+The two way macros of a lane are stacked vertically just below the ingress band, their origins on a 2.16 um grid (a common multiple of the 0.27 um row height and the 0.048 um M4 pitch of the macro pins), so the two ways stand 0.96 um apart. Lanes 0 and 1, 2 and 3, 4 and 5, and 6 and 7 place their stacks back to back on the boundary between their strips, 64 nm apart (the obstructions fill M1 to M3 up to the macro edge and need 18 nm of spacing, and the site grid rounds it up), so that each double column is 16.78 um wide and 68.2 um tall. The even lane's macros are in R0 with their west-edge pins facing into its own strip, and the odd lane's are mirrored (MY) so that their pins face east into its strip. Four double columns cut the rows half as often as eight single ones, and each lane keeps a logic channel of about 8 um beside its stack and the whole strip width above and below it. The two FIFO macros stand back to back in the same way under the trace data pins.
 
 Each stack has a halo of 3.24 um on its two pin sides and 1.08 um at top and bottom, and a placement blockage over the stack and its halo keeps cells out of the slivers between the macros. The wider halo on the pin sides gives each macro's 64 data and 16 address and control inputs room for their buffers, about five hold cells an input at worst.
 
@@ -535,3 +537,8 @@ Results
 -------
 
 Results of synthesis, layout and sign-off are recorded in runs/, in its table of runs and one record per run that decided something. This document states the design and its estimates only.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 67e53b3, the last change under ``rtl/``. The first pass to GDS and its whole sign-off run (r04) called for no further RTL change: the unread AHB inputs that the structure check reported are those that the interface leaves unused, and every other miss lay in the layout. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message quotes that reason.

@@ -255,6 +255,7 @@ def main():
                      (component["x"] - row_origin[0]) % site == 0 and (component["y"] - row_origin[1]) % row_height == 0,
                      "macros: %s fixed on the placement grid" % component["name"], "(%d %d) %s"
                      % (component["x"], component["y"], component["status"]))
+    pair_gap = round(float(settings["pair_spacing"]) * unit)
     for pair in range(4):
         low, high = pin_span(r"ret%d_" % (2 * pair)), pin_span(r"ret%d_" % (2 * pair + 1))
         for way in range(2):
@@ -265,7 +266,7 @@ def main():
                 continue
             gap = box(odd)[0] - box(even)[2]
             boundary = (box(even)[2] + box(odd)[0]) / 2
-            check.expect(0 <= gap <= site and low[1] <= boundary <= high[0],
+            check.expect(pair_gap <= gap < pair_gap + site and low[1] <= boundary <= high[0],
                          "macros: lanes %d and %d way %d back to back on the boundary of their pin groups"
                          % (2 * pair, 2 * pair + 1, way), "gap %d, boundary %.3f um" % (gap, boundary / unit))
         if all(placed.get((lane, way)) for lane in (2 * pair, 2 * pair + 1) for way in range(2)):

@@ -46,7 +46,7 @@ proc read_cell_views {} {
         read_lef $::platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     }
     foreach master $::macro_masters {
-        read_lef $::platform_dir/lef/$master.lef
+        read_lef $::env(ABSTRACT_DIR)/$master.lef
     }
 }
 

@@ -83,8 +83,10 @@ if {[array size macro] != 18} {
     error "found [array size macro] of the 18 macros"
 }
 
-# Macro origins sit on the rows and on the M4 pitch of the pins, so the
-# partners of a pair stand 10 nm apart and the two ways of a stack 0.96 um.
+# Macro origins sit on the rows and on the M4 pitch of the pins. The
+# obstructions cover M1 to M3 up to the macro edge, so the partners of a
+# pair stand at least their spacing apart (64 nm on the site grid), and
+# the two ways of a stack 0.96 um.
 proc put_macro {inst x y orientation} {
     place_macro -macro_name [$inst getName] -orientation $orientation -exact \
         -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
@@ -93,7 +95,7 @@ proc put_macro {inst x y orientation} {
 
 set macro_width [[$macro(0,0) getMaster] getWidth]
 set macro_height [[$macro(0,0) getMaster] getHeight]
-set pitch_x [expr {($macro_width + $site_width - 1) / $site_width * $site_width}]
+set pitch_x [expr {($macro_width + round($pair_spacing * $dbu) + $site_width - 1) / $site_width * $site_width}]
 set pitch_y [expr {($macro_height + $grid_y - 1) / $grid_y * $grid_y}]
 set upper_y [expr {([$core yMax] - round($ingress_depth * $dbu) - $macro_height) / $grid_y * $grid_y}]
 

@@ -3,7 +3,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavor {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $::env(ABSTRACT_DIR)/fakeregfile_128x64.lef
 read_def $::env(DEF)
 
 # cells, macros, pins and blockages, with the grid above M4 hidden

@@ -12,7 +12,7 @@ options = tech.load_layout_options
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))) + [
-    os.path.join(platform, "lef", f"{macro}.lef") for macro in macros.split()]  # noqa: F821
+    os.path.join(abstract_dir, f"{macro}.lef") for macro in macros.split()]  # noqa: F821
 
 layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821

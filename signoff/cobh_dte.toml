@@ -39,8 +39,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The layout reads the kit's abstract with its M4 supply stripes started at
+# the wide-metal spacing from the pins (flow/macro_abstract.py).
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$layout_dir/abstracts/fakeregfile_128x64.lef"
 model = ["rtl/sim/fakeregfile_128x64.sv"]
 
 [[inserted]]

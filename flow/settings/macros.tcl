@@ -9,3 +9,6 @@ set halo 1.08
 
 # macro origins on a common multiple of the row height and the M4 pitch
 set macro_grid_y 2.16
+
+# least gap between the partners of a pair, the M1 to M3 spacing
+set pair_spacing 0.018
