@@ -1,8 +1,6 @@
 # stages after placement
 CTS_ARGS ?= -max_skew 40 -no_gate_clones
-# The router leaves shorts at the macro pins, and the extraction keeps no
-# parasitics of a layout with shorts unless told to.
-EXTRACT_ARGS ?= -allow_connection_faults
+EXTRACT_ARGS ?=
 
 ROUTE_ENV = $(LAYOUT_ENV) CTS_ARGS="$(CTS_ARGS)" EXTRACT_ARGS="$(EXTRACT_ARGS)"
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/settings/corners.tcl flow/clock_tree.tcl
