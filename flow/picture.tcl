@@ -6,13 +6,20 @@ foreach flavor {L R SL} {
 read_lef $::env(ABSTRACT_DIR)/fakeregfile_128x64.lef
 read_def $::env(DEF)
 
-# cells, macros, pins and blockages, with the grid above M4 hidden
+# cells, macros, pins and blockages, with the grid above M4 hidden unless
+# the caller names other layers
+set hidden {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8}
+if {[info exists ::env(HIDDEN_LAYERS)]} {
+    set hidden $::env(HIDDEN_LAYERS)
+}
 set view {}
-foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
     lappend view -display_option [list "Layers/$layer" false]
 }
 save_image -resolution 0.1 {*}$view $::env(IMAGE)
 
 # estimated routing congestion (RUDY) of the placement
-save_image -resolution 0.1 {*}$view -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} \
-    $::env(CONGESTION_IMAGE)
+if {[info exists ::env(CONGESTION_IMAGE)]} {
+    save_image -resolution 0.1 {*}$view -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} \
+        $::env(CONGESTION_IMAGE)
+}
