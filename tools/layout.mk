@@ -18,7 +18,7 @@ $(ABSTRACT_DIR)/%.lef: flow/macro_abstract.py $(PLATFORM_DIR)/lef/%.lef
 	python3 flow/macro_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    --lef $(PLATFORM_DIR)/lef/$*.lef --out $@
 
-.PHONY: floorplan global-place scan-chains place plan-check plan-check-bad layout-picture layout-always
+.PHONY: floorplan global-place scan-chains place plan-check plan-check-bad layout-picture routed-picture layout-always
 
 floorplan: $(LAYOUT_DIR)/4_pdn.odb
 global-place: $(LAYOUT_DIR)/5_global_place.odb
@@ -70,6 +70,14 @@ plan-check-bad:
 
 # the layout tool draws no pictures, so the open tool draws them from the DEF
 layout-picture: $(LAYOUT_DIR)/6_place.png
+routed-picture: $(LAYOUT_DIR)/final.png
+
+# the routed layout with the supply layers above M7 hidden
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) DEF=$(LAYOUT_DIR)/final.def \
+	    IMAGE=$@ HIDDEN_LAYERS="M8 M9 V7 V8" \
+	    openroad -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/logs/routed_picture.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/routed_picture.log; rm -f $@; exit 1; }
 
 $(LAYOUT_DIR)/6_place.png: $(LAYOUT_DIR)/6_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) DEF=$(LAYOUT_DIR)/6_place.def \
