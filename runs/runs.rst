@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one build of the whole design at full size. Slack is the worst at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation; up to r03 it is taken before the clock tree, with ideal clocks and no hold, and r04 gives sign-off's figures on the extracted layout. Area is the standard-cell area in um2 without macros.
+Each row is one build of the whole design at full size. Slack is the worst at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation; up to r03 it is taken before the clock tree, with ideal clocks and no hold, and from r04 on it is sign-off's figure on the extracted layout. Area is the standard-cell area in um2 without macros.
 
 .. list-table::
    :header-rows: 1
@@ -59,4 +59,15 @@ Each row is one build of the whole design at full size. Slack is the worst at th
      - 76,436
      - see r04
 
-Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst`` ``r03_groups_and_scan.rst`` and ``r04_first_route.rst``.
+   * - r05
+     - 7604e4a
+     - whole sign-off from a clean checkout, recorded
+     - +18.0 (sign-off, all clocks)
+     - 0
+     - +8.7 (sign-off)
+     - 0 at global route
+     - none
+     - 77,614
+     - 12,010
+
+Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst``, ``r03_groups_and_scan.rst``, ``r04_first_route.rst`` and ``r05_clean_route.rst``.
