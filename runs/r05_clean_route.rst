@@ -66,7 +66,7 @@ The flow's placement ended 47 ps worse than r03's on core_clk, still within its 
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The whole run ended ``SIGNOFF PASS cobh_dte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` in 117 minutes for the target, flow included, and ``make signoff`` exited 0. The record check was not applicable because the run wrote ``runs/signoff.csv``. ``runs/r05_signoff.txt`` holds every check's line and notes. The layout checks:
 
 .. code-block:: text
 
@@ -75,7 +75,7 @@ SIGNOFF_RESULT
    PASS  lvs          7 of 7 items passed
            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  drc          5 of 5 items passed
+   PASS  drc          3 of 3 items passed
            note: the deck ran on 63 of the die's 315 windows; --seed draws others
            note: 36759 markers lie in 14 rules that stock blocks break too, and are not judged
 
