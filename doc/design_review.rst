@@ -106,7 +106,7 @@ The plan was reviewed before design work by working concrete cases through it, i
      - A lane disabled while idle stopped its clock before its registered enable cleared, so the next enable gave no restart and a decoder kept a stale table.
      - high
      - The registered enable is part of the lane clock gate's enable.
-     - bench run ``enable``; a directed check of re-enable after an idle disable, planned
+     - bench run ``enable``, which ends with a directed re-enable of chosen lanes 0, 1, 2, 5 and 40 quarter_clk cycles after an idle disable, each lane checked for one restart before its next access and for a cleared table; with the registered enable taken out of the ingress busy term, and so out of the lane gate's enable, it fails ("lane 0 sent 0 restart records after the enable")
    * - P1
      - The kit's abstract of ``fakeregfile_128x64`` starts its 96 nm M4 supply stripes 24 nm east of the pin column, where wide M4 needs 72 nm to other metal. 150 of the 210 pins stand beside a stripe, so every wire that lands on one breaks the spacing rule, and the router's patches there shorted signals to the supplies (run r04: 2,191 router markers, 7 LVS shorts).
      - high

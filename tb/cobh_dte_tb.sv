@@ -1891,10 +1891,94 @@ module cobh_dte_tb;
     check_counters();
   endtask
 
+  // TRACE_ENABLE stays set while CORE_ENABLE drops the chosen lanes, because the sync word of a TRACE_ENABLE
+  // rise would restart every lane and hide a missing restart. A stale table hits the filled set where a
+  // cleared one misses, and misses value 0 where a cleared one hits.
+  task automatic reenable_after_idle(bit [7:0] chosen, int idle_quarters);
+    bit [11:0] pc [8];
+    bit [63:0] first [8];
+    bit [63:0] second [8];
+    longint    restarts [8];
+    longint    fill_edge;
+    longint    enable_edge;
+    longint    j;
+    string     label;
+    label = $sformatf("re-enable %0d quarter_clk cycles after an idle disable", idle_quarters);
+
+    // fill one set per lane, the last access a hit
+    step();
+    fill_edge = edge_count + 2;
+    for (int lane = 0; lane < 8; lane++) begin
+      pc[lane] = 12'(random64());
+      first[lane] = random64() | 64'h1;
+      second[lane] = (random64() & ~64'h1) | 64'h100;
+      schedule(lane, fill_edge, 0, 2'd3, pc[lane], 32'h1000_0000, first[lane]);
+      schedule(lane, fill_edge + 4, 1, 2'd3, pc[lane], 32'h1000_0008, second[lane]);
+      schedule(lane, fill_edge + 8, 0, 2'd3, pc[lane], 32'h1000_0000, first[lane]);
+    end
+    drain();
+    for (int lane = 0; lane < 8; lane++) begin
+      j = access_at(lane, fill_edge + 8);
+      if (j < 0 || !logs[lane].entry[j].hit)
+        fail($sformatf("%s: lane %0d access at edge %0d did not hit before the disable", label, lane, fill_edge + 8));
+      restarts[lane] = main[lane].restarts;
+    end
+
+    // disable, idle transfers, enable
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDRESS_CONTROL, {16'd0, ~chosen, 8'd1}));
+    for (int i = 0; i < idle_quarters; i++) begin
+      ahb_list.push_back(transfer(0, ADDRESS_ID));
+      ahb_list[i + 1].trans = 2'b00;
+    end
+    ahb_list.push_back(transfer(1, ADDRESS_CONTROL, 32'h0000_FF01));
+    ahb_run();
+    $display("%s: lanes %08b disabled from edge %0d to edge %0d", label, chosen, ahb_list[0].data_edge,
+             last_write_edge);
+    if (last_write_edge - ahb_list[0].data_edge != 4 * (idle_quarters + 1))
+      fail($sformatf("bench: %s: enable landed %0d core edges after the disable, planned %0d", label,
+                     last_write_edge - ahb_list[0].data_edge, 4 * (idle_quarters + 1)));
+
+    // the same set again
+    enable_edge = last_write_edge + 8;
+    for (int lane = 0; lane < 8; lane++) begin
+      schedule(lane, enable_edge, 0, 2'd3, pc[lane], 32'h1000_0000, first[lane]);
+      schedule(lane, enable_edge + 4, 0, 2'd3, pc[lane], 32'h1000_0000, 64'd0);
+      schedule(lane, enable_edge + 8, 1, 2'd3, pc[lane], 32'h1000_0008, second[lane]);
+    end
+    drain();
+
+    for (int lane = 0; lane < 8; lane++) begin
+      j = access_at(lane, enable_edge);
+      if (j < 0) begin
+        fail($sformatf("bench: %s has no lane %0d access at edge %0d", label, lane, enable_edge));
+        continue;
+      end
+      if (!chosen[lane]) begin
+        if (main[lane].restarts != restarts[lane])
+          fail($sformatf("%s: lane %0d stayed enabled but sent %0d restart records", label, lane,
+                         main[lane].restarts - restarts[lane]));
+        if (logs[lane].entry[j].outcome != LOOKED_UP || !logs[lane].entry[j].hit)
+          fail($sformatf("%s: lane %0d stayed enabled, access %0d did not hit its kept table", label, lane, j));
+        continue;
+      end
+      if (main[lane].restarts != restarts[lane] + 1)
+        fail($sformatf("%s: lane %0d sent %0d restart records after the enable, expected one before access %0d",
+                       label, lane, main[lane].restarts - restarts[lane], j));
+      else if (main[lane].restart_numbers[main[lane].restart_numbers.size() - 1] != j)
+        fail($sformatf("%s: lane %0d restart names access %0d, expected %0d, the first after the enable", label,
+                       lane, main[lane].restart_numbers[main[lane].restart_numbers.size() - 1], j));
+      expect_code(lane, enable_edge, 3, label);
+      expect_code(lane, enable_edge + 4, 1, label);
+      expect_code(lane, enable_edge + 8, 3, label);
+    end
+  endtask
+
   task automatic run_enable();
     longint q;
     longint j;
     longint last;
+    int     idle_sweep [5] = '{0, 1, 2, 5, 40};
     watchdog_edges = 40000;
     bring_up(48);
     traffic_mixed(30, 90);
@@ -2002,6 +2086,18 @@ module cobh_dte_tb;
     ready_percent = 40;
     cycles(1000);
     drain();
+    check_counters();
+
+    // re-enable after an idle disable, every lane chosen at least once
+    ahb_write(ADDRESS_SYNC_INTERVAL, 0);
+    foreach (idle_sweep[r]) begin
+      bit [7:0] chosen;
+      chosen = 8'(random64());
+      chosen[r] = 1;
+      if (r + 5 < 8)
+        chosen[r + 5] = 1;
+      reenable_after_idle(chosen, idle_sweep[r]);
+    end
     check_counters();
   endtask
 
