@@ -107,3 +107,8 @@ The core_clk skew rose from 39.8 ps (r04) to 74.3 ps, still under 80 ps. The tre
 These crossing registers (packer offered words and word-valid flops among them) arrive at 390 to 407 ps, near the divided clocks, which holds the worst crossing pair to 68.1 ps; the other core_clk registers span 332 to 380 ps. Run r04's record gives four core_clk registers with such a delay. The trade leaves both figures within 80 ps but with little margin.
 
 Left open: the largest clock slew is 58.9 ps against the project's own limit of 60 ps. Some macro clock pins come out up to 9.8 ps after the registers' mean instead of about 40 ps before it.
+
+Bench addition after the run
+----------------------------
+
+Commit 8803cb0 ends the bench's enable run with the directed re-enable check of review finding T3. It changes no RTL and no layout input. Sign-off's bench, coverage, gatesim and mutant checks ran again on it (``--only bench,coverage,mutants,gatesim --record``) and passed with the same figures: 99.7% of lines, 98.9% of branches, 28 of 30 and 19 of 20 mutants caught, 22 of 22 netlist runs.
