@@ -104,7 +104,7 @@ The core_clk skew rose from 39.8 ps (r04) to 74.3 ps, still under 80 ps. The tre
    crossings: 1416 core_clk registers delayed behind 83 buffers
    crossings: 192 core_clk registers delayed behind 16 buffers
 
-These crossing registers (packer offered words and word-valid flops among them) arrive at 390 to 407 ps, near the divided clocks, which holds the worst crossing pair to 68.1 ps; the other core_clk registers span 332 to 380 ps. Run r04's record gives four core_clk registers with such a delay. The trade leaves both figures within 80 ps but with little margin.
+The latest core_clk registers, packer offered words and word-valid flops among them, arrive at up to 407 ps, near the divided clocks, which holds the worst crossing pair to 68.1 ps. Of the 16,327 core_clk registers, 13,279 arrive between 340 and 360 ps and 1,283 at 390 ps or later. Run r04's record gives four core_clk registers with such a delay. The trade leaves both figures within 80 ps but with little margin.
 
 Left open: the largest clock slew is 58.9 ps against the project's own limit of 60 ps. Some macro clock pins come out up to 9.8 ps after the registers' mean instead of about 40 ps before it.
 
