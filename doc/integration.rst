@@ -1,0 +1,95 @@
+Cobh-DTE integration notes
+==========================
+
+Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. The figures below come from the views that ``make handoff`` built from the layout of run r05, whose database, DEF and netlist were rebuilt unchanged for them.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff`` from the final layout and checks them against it. No view is kept in the repository, because each is rebuilt from the committed scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``cobh_dte.gds``
+     - the layout, with the 18 register-file macros as empty cells named ``fakeregfile_128x64``, to be replaced by the memory's own layout at die assembly
+   * - ``cobh_dte.lef``
+     - the abstract: size, signal pins on M5 and M7, ``VDD`` and ``VSS`` on M8 and M9, and obstructions over the whole block on M1 to M9
+   * - ``cobh_dte.v``
+     - the final netlist, without taps, fill and other cells that have no logic
+   * - ``cobh_dte.spef``
+     - the parasitics of the final layout, one extraction for both corners
+   * - ``cobh_dte_func.sdc``, ``cobh_dte_shift.sdc``
+     - the block's constraints of each mode as sign-off reads them, with the port budgets resolved against the layout's clock arrivals
+   * - ``cobh_dte_func_SS.lib``, ``cobh_dte_func_FF.lib``, ``cobh_dte_shift_SS.lib``, ``cobh_dte_shift_FF.lib``
+     - the timing views, one for each mode and corner
+   * - ``cobh_dte_pins.csv``
+     - the pin placement: name, direction, layer, centre and edge of every signal pin
+
+The check (``flow/check_views.py``) requires the abstract to have the die's size and the layout's pins on the same layers and places, the netlist and every timing view to have exactly the layout's ports, every port except those listed below to have a timing arc or check against the mode's clock, and every delay in a fast view to be shorter than in the slow view of its mode. ``make handoff-check-bad`` gives it fast views that carry the slow delays, and passes only if the check fails on them.
+
+Placement and pins
+------------------
+
+The 1,120 pins of the wide interfaces sit on the north edge in the cluster's order: the retirement ports of core 0 to core 7 from west to east, then the trace port, then the AHB-Lite slave. Each pin is 0.384 um long at the edge, and consecutive pins alternate between M5 and M7 at a pitch of about 0.179 um. The other 40 pins (``core_clk``, ``scan_clk``, ``div_sync``, the three resets and the scan ports) sit on M5 in the middle of the south edge, between 82.3 um and 124.4 um from the west edge. The order assumes the block in R0, and a mirrored copy reverses the cores' order along the edge.
+
+The obstructions cover every layer over the whole block, so the cluster routes no wire across it. A wire reaches a pin from outside the block's edge on the pin's own layer.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are 19 vertical M9 straps each, 1.6 um wide at a pitch of 10.8 um, with horizontal M8 straps below them. The cluster connects to the M9 straps from above. The block's static IR drop is 2.62% (18.4 mV) at the workload's 160 mW, with every M9 strap taken as an ideal supply. That is close to the 3% limit of the specification, so little of that limit is left for the cluster's and the die's grids if the limit is read as one for all levels. The figure is an estimate, because 139 mW of it are the register files' power as the kit's Liberty states it. At the specification's 3 mW per dictionary macro and 2 mW per FIFO macro the block would draw about 74 mW.
+
+Clocks and resets
+-----------------
+
+``core_clk`` is the only functional clock port. The block divides it into ``half_clk`` and ``quarter_clk`` with clock gates, and ``div_sync``, timed as an input on ``core_clk``, aligns the divided edges with the cluster's dividers (interface specification, section "Clocks"). The insertion delay from the ``core_clk`` pin to the registers averages 355 ps at the slow corner, against the specification's 350 ps, and 433 and 415 ps on the divided branches against 420 ps. The cluster balances its tree to the block's pin with these figures. The views state the spread of the tree from the pin as minimum and maximum clock tree paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - clock tree path, minimum
+     - clock tree path, maximum
+     - minimum period
+   * - func, SS
+     - 262 to 321 ps
+     - 470 to 549 ps
+     - 1,026 ps
+   * - func, FF
+     - 155 to 194 ps
+     - 273 to 318 ps
+     - 562 ps
+   * - shift, SS
+     - 256 to 312 ps
+     - 465 to 542 ps
+     - 2,995 ps
+   * - shift, FF
+     - 152 to 188 ps
+     - 270 to 314 ps
+     - 1,592 ps
+
+The ranges run over the input slew at the clock pin, from none to 319 ps.
+
+The three resets are asynchronous at their pins, and each is released through a synchronizer on its own clock. The views give them a setup check alone, from the block's bound of one ``core_clk`` period on the wire to the first synchronizer stage, and no hold check. Their minimum lengths and the order at power-up are in the interface specification, section "Resets".
+
+Timing views
+------------
+
+Each view was written with one corner loaded, so the fast views keep the fast corner's delays. They hold no port drivers, loads or derates, so the cluster applies its own driving cells, loads and on-chip variation to the block's arcs as to any cell. Paths that stay inside the block are not in the views. Sign-off timed them with 5% on-chip variation and 10% on the register files, whose timing is typical only.
+
+Every port is related to ``core_clk`` in the functional views and to ``scan_clk`` in the shift views, because the divided clocks are generated inside the block. The trace port changes and is sampled only at ``half_clk`` edges, and the AHB-Lite slave only at ``quarter_clk`` edges, but a view cannot tell which ``core_clk`` edges those are. The cluster's analysis therefore times these ports within one ``core_clk`` period, which is safe but leaves them less time than the specification's budgets (1,000 ps outside the block on ``half_clk``, 1,800 ps on ``quarter_clk``). Where the cluster needs the full budget, it can add multicycle paths of 2 and 4 ``core_clk`` cycles on these ports, because the block holds the trace port outputs stable for a whole ``half_clk`` cycle and the AHB-Lite outputs for a whole ``quarter_clk`` cycle. Such paths are the cluster's exceptions, with the phase that ``div_sync`` sets.
+
+The ports without arcs are ``scan_en`` and ``scan_mode`` (constant in each mode by case analysis), the clock of the other mode, and the AHB-Lite inputs that the slave ignores (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``). The Liberty area is the area of the cells and macros (16,964 um\ :sup:`2`), not the block's footprint, which the abstract gives.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,063 to 1,067 registers each. Shift runs on ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en`` high, and ``scan_clk`` takes the same branches of the tree as ``core_clk``. Every scan flop of the kit has only an inverted output, so each bit leaves a chain inverted once per register that it passed. Lockup latches stand where a chain passes from one clock branch to another. In functional mode ``scan_mode`` and ``scan_en`` must be low, and the chain ports are timed there at half a ``core_clk`` period each way, so that both ends of every chain have hold margin.
+
+What is not covered
+-------------------
+
+The views were checked against the layout and against each other, but no cluster-level analysis has read them. In particular, the block's timing in the views has not been compared with a flat analysis of the block inside a cluster. The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate.
