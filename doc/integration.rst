@@ -1,7 +1,7 @@
 Cobh-DTE integration notes
 ==========================
 
-Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. The figures below come from the views that ``make handoff`` built from the layout of run r05, whose database, DEF and netlist were rebuilt unchanged for them.
+Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. The figures below come from run r06 (commit cbc225a), whose views ``make handoff`` built from a layout equal to that of run r05.
 
 Views
 -----

@@ -70,4 +70,15 @@ Each row is one build of the whole design at full size. Slack is the worst at th
      - 77,614
      - 12,010
 
-Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst``, ``r03_groups_and_scan.rst``, ``r04_first_route.rst`` and ``r05_clean_route.rst``.
+   * - r06
+     - cbc225a
+     - whole sign-off from a clean checkout, record compared, hand-off views
+     - +18.0 (sign-off, all clocks)
+     - 0
+     - +8.7 (sign-off)
+     - 0 at global route
+     - none
+     - 77,614
+     - 12,010
+
+Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst``, ``r03_groups_and_scan.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst`` and ``r06_handoff.rst``.
