@@ -41,7 +41,7 @@ Noticed and left as it is
 
 The macros' clock pins do not all come out about 40 ps ahead of their branch, as the plan has them. At SS the dictionary macros range from 9.8 ps late to 72.2 ps early against the mean of the ``core_clk`` registers, and the FIFO macros from 47.9 ps late to 64.9 ps early against ``half_clk``'s. The worst is the read clock of the second FIFO macro. The tree script hangs each macro pin on the tree net that brings it nearest the target, among the nets whose slew estimate stays under 40 ps. Read on the clock tree stage's database, the two nets that would put that pin within 25 ps of its target (at 378 and 413 ps against 389 ps) are over that slew on the estimate (41.0 and 42.2 ps), and the earlier nets form the delay chain of the whole ``half_clk`` branch, which a load would slow for every register behind it. The script therefore took a leaf that put the pin at 494 ps. Hold into both FIFO macros is met in sign-off, so the script was left as it is for this hand-off, and the README lists the pin among the open items.
 
-Two changes to the tree script were then tried at the clock tree stage of the same layout and not kept. Both were judged on the stage's log, with the leads taken against the branch means before the macros were hung (360.1 ps on ``core_clk`` and 428.5 ps on ``half_clk``).
+Three changes to the tree script were then tried at the clock tree stage of the same layout and not kept. Both were judged on the stage's log, with the leads taken against the branch means before the macros were hung (360.1 ps on ``core_clk`` and 428.5 ps on ``half_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -50,17 +50,21 @@ Two changes to the tree script were then tried at the clock tree stage of the sa
      - as in r06
      - one buffer for both clock pins of a macro
      - the same, and a second pass for macros more than 10 ps from their target
+     - one buffer a macro, early nets preferred, and delay buffers up to the lead
    * - dictionary macros, lead
      - -17.0 to 70.0 ps
      - -30.6 to 54.4 ps
      - -30.6 to 54.4 ps
+     - -30.4 to 38.6 ps
    * - FIFO macros, lead
      - -65.8 to 51.6 ps
      - 6.0 to 43.5 ps
      - 3.4 to 36.0 ps
+     - 6.0 to 43.4 ps
    * - core_clk skew at the stage
      - 72.3 ps
      - 58.3 ps
      - 73.3 ps
+     - 58.3 ps
 
-A shared buffer mends the FIFO macro's read clock, but the dictionary macro of lane 5 way 0 moves later, and the second pass keeps every macro on the net it had, because the nets near each target are over the slew aim or would slow the registers behind them. Neither result reaches the plan's lead for every macro, and each would have cost a new layout and sign-off for no pin that sign-off fails, so the script is unchanged. A tap of its own for each macro, fed early and delayed to its target, is the change that would reach the lead.
+A shared buffer mends the FIFO macro's read clock, but the dictionary macro of lane 5 way 0 moves later, and the second pass keeps every macro on the net it had, because the nets near each target are over the slew aim or would slow the registers behind them. With early nets preferred and up to four delay buffers in front of a macro's buffer (12 were placed), the early macros came to between 20 and 39 ps ahead, but the late ones kept their nets, since no earlier net near them was under the slew aim, and most dictionary macros stay about 20 ps short of the lead. None of the three reaches the plan's lead for every macro. The last one also lowers the core_clk skew at the stage from 72.3 to 58.3 ps, but it was not carried through a new layout and a whole sign-off, because it leaves the late macros as they are and no pin fails sign-off, so the script is unchanged. A tap of its own for the late macros, taken from a net higher in the tree with its slew held by a buffer near the net's driver, is the next change to try.
