@@ -67,4 +67,12 @@ Three changes to the tree script were then tried at the clock tree stage of the 
      - 73.3 ps
      - 58.3 ps
 
-A shared buffer mends the FIFO macro's read clock, but the dictionary macro of lane 5 way 0 moves later, and the second pass keeps every macro on the net it had, because the nets near each target are over the slew aim or would slow the registers behind them. With early nets preferred and up to four delay buffers in front of a macro's buffer (12 were placed), the early macros came to between 20 and 39 ps ahead, but the late ones kept their nets, since no earlier net near them was under the slew aim, and most dictionary macros stay about 20 ps short of the lead. None of the three reaches the plan's lead for every macro. The last one also lowers the core_clk skew at the stage from 72.3 to 58.3 ps, but it was not carried through a new layout and a whole sign-off, because it leaves the late macros as they are and no pin fails sign-off, so the script is unchanged. A tap of its own for the late macros, taken from a net higher in the tree with its slew held by a buffer near the net's driver, is the next change to try.
+A shared buffer mends the FIFO macro's read clock, but the dictionary macro of lane 5 way 0 moves later, and the second pass keeps every macro on the net it had, because the nets near each target are over the slew aim or would slow the registers behind them. With early nets preferred and up to four delay buffers in front of a macro's buffer (12 were placed), the early macros came to between 20 and 39 ps ahead, but the late ones kept their nets, since no earlier net near them was under the slew aim, and most dictionary macros stay about 20 ps short of the lead. None of the three reaches the plan's lead for every macro. The last one also lowered the core_clk skew at the stage from 72.3 to 58.3 ps, so it was taken through routing and the clock measurement. There the skew was 62.2 ps, the crossing spread 64.7 ps and the flow's setup slack +20.9 ps, but the clock measurement failed:
+
+.. code-block:: text
+
+   clock slew over 19707 tree pins, limit 60 ps; the largest:
+       90.3 ps  clock_macro5763/Y
+   FAIL 55 clock tree pins have a slew over 60 ps
+
+A BUFx8 that drives both clock pins of a macro gives them 90 ps of slew, against about 54 ps with a buffer for each pin, and the slew aim of the script is held only on the net that feeds the buffer. The script therefore stays as in r06. A tap of its own for the late macros, taken from a net higher in the tree with its slew held by a buffer near the net's driver, is the next change to try.
