@@ -41,7 +41,7 @@ Noticed and left as it is
 
 The macros' clock pins do not all come out about 40 ps ahead of their branch, as the plan has them. At SS the dictionary macros range from 9.8 ps late to 72.2 ps early against the mean of the ``core_clk`` registers, and the FIFO macros from 47.9 ps late to 64.9 ps early against ``half_clk``'s. The worst is the read clock of the second FIFO macro. The tree script hangs each macro pin on the tree net that brings it nearest the target, among the nets whose slew estimate stays under 40 ps. Read on the clock tree stage's database, the two nets that would put that pin within 25 ps of its target (at 378 and 413 ps against 389 ps) are over that slew on the estimate (41.0 and 42.2 ps), and the earlier nets form the delay chain of the whole ``half_clk`` branch, which a load would slow for every register behind it. The script therefore took a leaf that put the pin at 494 ps. Hold into both FIFO macros is met in sign-off, so the script was left as it is for this hand-off, and the README lists the pin among the open items.
 
-Three changes to the tree script were then tried at the clock tree stage of the same layout and not kept. Both were judged on the stage's log, with the leads taken against the branch means before the macros were hung (360.1 ps on ``core_clk`` and 428.5 ps on ``half_clk``).
+Three changes to the tree script were then tried at the clock tree stage of the same layout and not kept. Each was judged on the stage's log, with the leads taken against the branch means before the macros were hung (360.1 ps on ``core_clk`` and 428.5 ps on ``half_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -75,4 +75,4 @@ A shared buffer mends the FIFO macro's read clock, but the dictionary macro of l
        90.3 ps  clock_macro5763/Y
    FAIL 55 clock tree pins have a slew over 60 ps
 
-A BUFx8 that drives both clock pins of a macro gives them 90 ps of slew, against about 54 ps with a buffer for each pin, and the slew aim of the script is held only on the net that feeds the buffer. The script therefore stays as in r06. A tap of its own for the late macros, taken from a net higher in the tree with its slew held by a buffer near the net's driver, is the next change to try.
+A BUFx8 that drives both clock pins of a macro gives them 90 ps of slew, where with a buffer for each pin no clock tree pin of r06 passes 58.9 ps, and the slew aim of the script is held only on the net that feeds the buffer. The script therefore stays as in r06. A tap of its own for the late macros, taken from a net higher in the tree with its slew held by a buffer near the net's driver, is the next change to try.
