@@ -65,3 +65,8 @@ min = 100
 [[goal]]
 figure = "bench_trace_rate_pct"
 min = 100
+
+# outline at RTL freeze: 53% starting utilization of the scan netlist and macros, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 31100
