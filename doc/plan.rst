@@ -353,7 +353,11 @@ Clock trees
 
 Insertion delays are measured from the ``core_clk`` port in ``func`` mode and from the ``scan_clk`` port in ``shift`` mode. The divided branches leave the core tree at their gates and get about 70 ps of extra delay after them. At every crossing path the launching and capturing flops (packer offered words, arbiter, grants, restart request, configuration registers, counter read registers) are kept within 80 ps of each other, and these flops are balanced by hand after the tree is built.
 
-The macros' clock pins are taken off the macro tree and hung on the register tree about 40 ps early (about 310 ps). This gives their inputs hold margin where the 50 ps hold of the macro Liberty would otherwise cost several delay cells per pin, and it costs only setup slack on the short address and write data paths. The clock tree is built with the wire set to M5 resistance and bounded skew. The project's scripts measure insertion delay, skew and clock slew on the final layout in both modes, per tree and at the crossing flops.
+The macros' clock pins are taken off the macro tree, which would clock them far from their registers. Each pin gets a buffer of its own beside it, fed from the net of its gated tree that brings the pin nearest 40 ps ahead of its branch mean without slowing the other loads of that net. The lead was meant to give the macro inputs hold margin against the 50 ps hold of the macro Liberty, at the cost of setup slack on the short address and write data paths.
+
+The built tree does not reach that lead for every macro, because near some macros no tree net is early enough within the clock slew aim. On the signed-off layout (run r05, repeated unchanged by r06) the dictionary macros' clock pins lie between 9.8 ps after and 72.2 ps before their branch means, and the FIFO macros' between 47.9 ps after and 64.9 ps before. The cost is hold repair in front of the late macros. Of the 8,836 hold cells of the final netlist, 127 delay macro inputs, and 103 of those stand in front of lane 5's way-0 macro (9.8 ps late) and 12 in front of the second FIFO macro (47.9 ps late on its read clock). The rest delay register data inputs (4,556) and scan inputs (3,878), so the chain order and the register tree decide the hold cost, not the macros. Hold into every macro is met in sign-off. ``flow/hold_cells.py`` gives these counts from a netlist.
+
+The clock tree is built with the wire set to M5 resistance and bounded skew. The project's scripts measure insertion delay, skew and clock slew on the final layout in both modes, per tree and at the crossing flops.
 
 Timing budgets
 --------------
@@ -462,9 +466,11 @@ Size estimate
      - about 16,900
      - about 53,000
 
-The size figure is the count of placed instances after placement and its repair, macros included and taps, endcaps, fill and decap left out. The clock trees and hold repair come on top and are reported beside it. Hold at the 18 macros' 1,440 driven inputs and on the shift paths is the largest of these, and the early macro clocks and the chain order along tree leaves reduce it.
+The size figure is the count of placed instances after placement and its repair, macros included and taps, endcaps, fill and decap left out. The clock trees and hold repair come on top and are reported beside it. Hold repair is the largest of these (see Clock trees): 8,836 cells on the final layout of run r05, nearly all of them in front of register data and scan inputs.
 
-Each skid entry holds about 110 flops with their gate and select logic, about 225 cells, so each unit of ``SKID_DEPTH`` was planned to move the total by 8 x 225 = 1,800 cells. The first synthesis gave about 58,500 instances at depth 1 and 1,100 to 2,000 more for each further unit, so the table above was low by about 10%, and no depth brings the figure to 50,000. ``SKID_DEPTH`` is therefore 1, the depth nearest 50,000, and the planned size is corrected to about 58,500 instances from synthesis. Record groups (see Formatter and packer) later added a wider group register and a 124-bit shift into the open word, about 4,400 instances, so the planned size is now about 63,000 instances from synthesis and about 66,000 after placement repair. The design is neither padded nor cut to reach a size. The synthesized counts are recorded with their runs.
+Each skid entry holds about 110 flops with their gate and select logic, about 225 cells, so each unit of ``SKID_DEPTH`` was planned to move the total by 8 x 225 = 1,800 cells. The first synthesis gave about 58,500 instances at depth 1 and 1,100 to 2,000 more for each further unit, so the table above was low by about 10%, and no depth brings the figure to 50,000. ``SKID_DEPTH`` is therefore 1, the depth nearest 50,000, and the planned size is corrected to about 58,500 instances from synthesis. Record groups (see Formatter and packer) later added a wider group register and a 124-bit shift into the open word, about 4,400 instances, so the planned size is now about 63,000 instances from synthesis and about 66,000 after placement repair. The design is neither padded nor cut to reach a size.
+
+The specification's 50,000 placed instances is therefore an estimate, and the planned size is about 63,000 instances from synthesis. Sign-off's size check holds the synthesized count to at most 1.5 times the planned cell count of the limits (100,000 cells). Run r05 synthesized 62,845 cells, placement and its repair gave 66,366 instances, and the final layout has 77,614 placed instances (sign-off's count), of which the clock tree and its balancing buffers and 8,836 hold cells make most of the growth since placement.
 
 Protocol models
 ---------------
