@@ -28,10 +28,11 @@ def read_lef(path):
     return macro, (width, height), pins
 
 
-# pin name -> {"direction", "arcs": {(timing_type, related_pin): [table values]}}
+# cell, area and pin name -> {"direction", "arcs": {(timing_type, related_pin): [table values]}}
 def read_liberty(path):
     text = open(path).read()
     cell = re.search(r'cell \("?([^")]+)"?\)', text).group(1)
+    area = re.search(r'cell \("?[^")]+"?\) \{\s*area : ([0-9.]+);', text)
     pins = {}
     for chunk in re.split(r'\n\s*pin\("', text)[1:]:
         name = chunk.split('"', 1)[0]
@@ -50,7 +51,7 @@ def read_liberty(path):
             values = [float(value) for _, table in tables for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", table)]
             arcs.setdefault((kind, related), []).extend(values)
         pins[name] = {"direction": direction, "arcs": arcs}
-    return cell, pins
+    return cell, pins, float(area.group(1)) if area else None
 
 
 def read_ports(netlist, module):
@@ -71,6 +72,89 @@ def read_ports(netlist, module):
     return ports
 
 
+def read_clocks(text):
+    """name -> {"period"} or {"master", "edges"} of every clock an SDC creates"""
+    clocks = {}
+    for name, period in re.findall(r"^create_clock -name (\S+) -period ([0-9.]+)", text, re.M):
+        clocks[name] = {"period": float(period)}
+    for line in re.findall(r"^create_generated_clock .*$", text, re.M):
+        name = re.search(r"-name (\S+)", line).group(1)
+        master = re.search(r"-master_clock (?:\[get_clocks \{?)?([\w]+)", line).group(1)
+        edges = tuple(int(edge) for edge in re.search(r"-edges \{([\d ]+)\}", line).group(1).split())
+        clocks[name] = {"master": master, "edges": edges}
+    return clocks
+
+
+def sdc_pattern(pattern):
+    return re.compile(re.escape(pattern.rsplit("/", 1)[-1]).replace(r"\*", ".*") + "$")
+
+
+# The block's ports on a divided clock each need that clock in the cluster's
+# file, with a setup and hold multicycle pair: launched by the block at a core
+# edge for an output, captured by it for an input.
+def check_cluster(mode, block_sdc, cluster_sdc, untimed):
+    faults = []
+    block_text = open(block_sdc).read()
+    cluster_text = open(cluster_sdc).read()
+    label = f"cluster {mode}"
+    if "written by" not in cluster_text.split("\n", 1)[0]:
+        faults.append(f"{label}: {cluster_sdc} does not say which script wrote it")
+    block_clocks = read_clocks(block_text)
+    cluster_clocks = read_clocks(cluster_text)
+    for name, clock in block_clocks.items():
+        if name not in cluster_clocks:
+            kind = "generated clock" if "edges" in clock else "clock"
+            faults.append(f"{label}: no {kind} {name}")
+        elif cluster_clocks[name] != clock:
+            faults.append(f"{label}: {name} is {cluster_clocks[name]}, the block's is {clock}")
+
+    exceptions = []
+    for line in re.findall(r"^set_multicycle_path .*$", cluster_text, re.M):
+        kind = re.search(r"-(setup|hold)\b", line).group(1)
+        side = re.search(r"-(start|end)\b", line).group(1)
+        multiplier = int(re.search(r"-(?:start|end) (\d+)", line).group(1))
+        source = re.search(r"-from \[get_clocks \{?(\w+)", line).group(1)
+        target = re.search(r"-to \[get_clocks \{?(\w+)", line).group(1)
+        through = re.search(r"-through \[get_pins (?:\{([^}]*)\}|([^\s\]]+))\]", line)
+        through = (through.group(1) or through.group(2)).split()
+        exceptions.append((kind, side, multiplier, source, target, [sdc_pattern(pattern) for pattern in through]))
+
+    divided = {}
+    delays = re.findall(r"^set_(input|output)_delay .*-clock \[get_clocks \{?(\w+)\}?\].*\[get_ports \{?([^}\]]+\]?)\}?\]\s*$",
+                        block_text, re.M)
+    for direction, clock, port in delays:
+        if "edges" in block_clocks.get(clock, {}):
+            divided[port] = (direction, clock)
+    timed = {port for _, _, port in delays}
+    checked = 0
+    for port in sorted(timed):
+        covering = [exception for exception in exceptions if any(pattern.match(port) for pattern in exception[5])]
+        if port not in divided:
+            for kind, side, multiplier, source, target, _ in covering:
+                faults.append(f"{label}: {port} is not on a divided clock but has a {kind} multicycle path")
+            continue
+        if any(port == pattern or fnmatch.fnmatchcase(port, pattern) for pattern in untimed):
+            continue
+        direction, clock = divided[port]
+        edges = block_clocks[clock]["edges"]
+        master = block_clocks[clock]["master"]
+        ratio = (edges[2] - edges[0]) // 2
+        if direction == "output":
+            wanted = {("setup", "start", ratio, master, clock), ("hold", "start", ratio - 1, master, clock)}
+        else:
+            wanted = {("setup", "end", ratio, clock, master), ("hold", "end", ratio - 1, clock, master)}
+        found = {exception[:5] for exception in covering}
+        for kind, side, multiplier, source, target in sorted(wanted - found):
+            faults.append(f"{label}: {direction} {port} on {clock} has no {kind} -{side} {multiplier}"
+                          f" multicycle path from {source} to {target}")
+        for kind, side, multiplier, source, target in sorted(found - wanted):
+            faults.append(f"{label}: {direction} {port} on {clock} has a stray {kind} -{side} {multiplier}"
+                          f" multicycle path from {source} to {target}")
+        checked += 1
+    print(f"{label}: {len(cluster_clocks)} clocks, {checked} ports on divided clocks")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="the hand-off views against the final layout")
     parser.add_argument("--design", required=True)
@@ -81,6 +165,8 @@ def main():
     parser.add_argument("--clock", nargs=2, action="append", metavar=("MODE", "PORT"), required=True)
     parser.add_argument("--corners", nargs=2, metavar=("FAST", "SLOW"), required=True)
     parser.add_argument("--untimed", nargs="*", default=[], help="ports that may have no arc in any view")
+    parser.add_argument("--cluster", nargs=3, action="append", default=[], metavar=("MODE", "BLOCK_SDC", "CLUSTER_SDC"),
+                        help="the cluster's constraints of a mode against the block's")
     args = parser.parse_args()
     faults = []
 
@@ -120,11 +206,13 @@ def main():
     clocks = dict(args.clock)
     views = {}
     for mode, corner, path in args.liberty:
-        cell, pins = read_liberty(path)
+        cell, pins, area = read_liberty(path)
         views[(mode, corner)] = pins
         label = f"{mode} {corner}"
         if cell != args.design:
             faults.append(f"{label}: cell {cell}, not {args.design}")
+        if area is None or abs(area - die_size[0] * die_size[1]) > 0.01:
+            faults.append(f"{label}: area {area}, not the die's {die_size[0] * die_size[1]:.3f} um2")
         for name in sorted(set(pins) ^ set(placed)):
             faults.append(f"{label}: pin {name} is {'missing' if name in placed else 'not in the layout'}")
         clock = clocks[mode]
@@ -167,6 +255,9 @@ def main():
         if len(slower) > 10:
             faults.append(f"{mode}: {len(slower) - 10} more arcs where {fast} is not faster than {slow}")
         print(f"{mode}: {compared} delay arcs compared between {fast} and {slow}")
+
+    for mode, block_sdc, cluster_sdc in args.cluster:
+        faults.extend(check_cluster(mode, block_sdc, cluster_sdc, args.untimed))
 
     print(f"{len(placed)} signal pins, {len(views)} timing views, abstract {size[0]} x {size[1]} um")
     for fault in faults:

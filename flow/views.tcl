@@ -23,8 +23,25 @@ switch $view {
         foreach file $::env(SDC_FILES) {
             read_sdc $file
         }
-        write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
-            $view_dir/${design}_${mode}_$corner.lib
+        set liberty $view_dir/${design}_${mode}_$corner.lib
+        write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $liberty
+
+        # The timing model states the area of the cells and macros; the cluster
+        # places the block by its footprint, so the view takes the die area.
+        set block [ord::get_db_block]
+        set die [$block getDieArea]
+        set microns [$block getDbUnitsPerMicron]
+        set die_area [format %.3f [expr {[$die dx] * double([$die dy]) / ($microns * $microns)}]]
+        set file [open $liberty]
+        set text [read $file]
+        close $file
+        set cell_area [string map [list DESIGN $design] {(\n\s*cell \("?DESIGN"?\) \{\n\s*area : )[0-9.]+;}]
+        if {[regsub $cell_area $text "\\1$die_area;" text] != 1} {
+            error "no area of cell $design in $liberty"
+        }
+        set file [open $liberty w]
+        puts -nonewline $file $text
+        close $file
     }
     constraints {
         # the block's constraints as sign-off times them, with the port budgets
