@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+sys.path.insert(0, __file__.rsplit("/", 1)[0])
+from check_views import read_liberty  # noqa: E402
+from cluster_constraints import INSTANCE, SHIFT_CLOCK, base_name, port_groups, port_key  # noqa: E402
+
+CLOCKS = {"func": ["core_clk", "half_clk", "quarter_clk"], "shift": [SHIFT_CLOCK]}
+
+
+def flop_name(direction, port):
+    kind = "launch" if direction == "input" else "capture"
+    return f"{kind}_" + re.sub(r"[\[\]]", "_", port).rstrip("_")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="a cluster wrapper with a kit flop at every port of the block")
+    parser.add_argument("--mode", choices=("func", "shift"), required=True)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--liberty", required=True, help="the mode's timing view")
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--flop", default="DFFHQNx1_ASAP7_75t_R")
+    parser.add_argument("--instance", default=INSTANCE)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--groups", required=True, help="Tcl list of the port groups, for the read")
+    args = parser.parse_args()
+
+    cell, pins, _ = read_liberty(args.liberty)
+    if cell != args.design:
+        sys.exit(f"{args.liberty}: cell {cell}, not {args.design}")
+    directions = {name: pin["direction"] for name, pin in pins.items()}
+    groups, _ = port_groups(args.mode, directions, args.limits, args.config)
+    clock_pins = {name for name, pin in pins.items() if any(kind.endswith("clock_tree_path") for kind, _ in pin["arcs"])}
+    clock_pins |= {"core_clk", "scan_clk"} & set(pins)
+
+    # a port is timed in the view where it has an arc against the mode's clock
+    view_clock = "core_clk" if args.mode == "func" else SHIFT_CLOCK
+    timed = {name for name, pin in pins.items() if any(related == view_clock and name != view_clock
+                                                       for _, related in pin["arcs"])}
+
+    grouped = {port: group for group in groups for port in group["ports"]}
+    module = f"{args.design}_cluster_{args.mode}"
+    clocks = CLOCKS[args.mode]
+    outside = sorted(set(clocks) | clock_pins | {port for port in pins if port not in grouped}, key=port_key)
+    outside = list(dict.fromkeys(base_name(port) for port in outside))
+
+    buses = {}
+    for port in pins:
+        buses.setdefault(base_name(port), []).append(port)
+    widths = {bus: len(bits) for bus, bits in buses.items() if len(bits) > 1 or bits[0] != bus}
+
+    lines = [f"// written by flow/cluster_wrapper.py from {args.liberty}",
+             f"module {module} ({', '.join(outside + ['launch_data'])});"]
+    for name in outside + ["launch_data"]:
+        width = f"[{widths[name] - 1}:0] " if name in widths else ""
+        lines.append(f"    input {width}{name};")
+    for bus in sorted(buses):
+        if bus in outside:
+            continue
+        width = f"[{widths[bus] - 1}:0] " if bus in widths else ""
+        lines.append(f"    wire {width}{bus};")
+    lines.append("")
+
+    for group in groups:
+        for port in group["ports"]:
+            clock = group["clock"]
+            if group["direction"] == "input":
+                lines.append(f"    {args.flop} {flop_name('input', port)} (.CLK({clock}), .D(launch_data), .QN({port}));")
+            else:
+                lines.append(f"    {args.flop} {flop_name('output', port)} (.CLK({clock}), .D({port}), .QN());")
+    lines.append("")
+    connections = ", ".join(f".{bus}({bus})" for bus in sorted(buses))
+    lines += [f"    {args.design} {args.instance} ({connections});", "", "endmodule", ""]
+    with open(args.netlist, "w") as out:
+        out.write("\n".join(lines))
+
+    # {name direction clock period budget {{port flop timed} ...}}
+    entries = []
+    for group in groups:
+        members = " ".join(f"{{{port} {flop_name(group['direction'], port)} {int(port in timed)}}}"
+                           for port in group["ports"])
+        entries.append(f"    {{{group['name']} {group['direction']} {group['clock']} {group['period']}"
+                       f" {group['budget'] if group['budget'] is not None else '{}'} {{{members}}}}}")
+    with open(args.groups, "w") as out:
+        out.write(f"# written by flow/cluster_wrapper.py from {args.liberty}\n")
+        out.write(f"set cluster_top {module}\nset cluster_instance {args.instance}\n")
+        out.write("set cluster_groups {\n" + "\n".join(entries) + "\n}\n")
+    print(f"{args.netlist}: {module}, {sum(len(group['ports']) for group in groups)} flops in {len(groups)} groups")
+
+
+if __name__ == "__main__":
+    main()
