@@ -54,15 +54,21 @@ signoff: $(LAYOUT_DIR)/final.gds
 	exit $$status
 
 # hand-off to the cluster: GDS, abstract, netlist, SPEF, constraints and timing
-# views of both modes, and the pin placement, checked against the final layout
+# views of both modes, the cluster's constraints for the block's ports, and the
+# pin placement, checked against the final layout and read through a wrapper
 .PHONY: handoff handoff-check-bad
 HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef
+CLUSTER_FILES := $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_cluster.sdc)
 VIEW_CHECK = python3 flow/check_views.py --design $(TOP) --def $(LAYOUT_DIR)/final.def \
     --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
     --clock func core_clk --clock shift scan_clk --corners FF SS \
     --untimed core_clk scan_clk scan_en scan_mode ahb_hmastlock 'ahb_hburst*' 'ahb_hprot*' 'ahb_htrans[0]'
 # the ports without arcs are the other mode's clock, the test controls held by
 # case analysis, and the AHB-Lite inputs that the slave ignores
+VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+    --liberty $(mode) $(corner) $(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+# mode, the block's constraints and the cluster's
+cluster_check = --cluster $(1) $(HANDOFF_DIR)/$(TOP)_$(1).sdc $(2)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -77,16 +83,43 @@ $(HANDOFF_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.odb flow/pin_table.py
 	@mkdir -p $(HANDOFF_DIR)
 	python3 flow/pin_table.py $(LAYOUT_DIR)/final.def --out $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP)_pins.csv
-	$(VIEW_CHECK) $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	    --liberty $(mode) $(corner) $(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+# the cluster's constraints for the block's ports, the functional ones only
+# where the layout shows each divided port on its own clock
+CLUSTER_CONSTRAINTS = python3 flow/cluster_constraints.py --design $(TOP) \
+    --limits signoff/$(TOP).limits.toml --config signoff/$(TOP).toml
+CLUSTER_SOURCES := flow/cluster_constraints.py flow/check_views.py signoff/$(TOP).limits.toml signoff/$(TOP).toml
+$(HANDOFF_DIR)/$(TOP)_func_cluster.sdc: $(CLUSTER_SOURCES) $(HANDOFF_DIR)/$(TOP)_func_SS.lib $(CLUSTER_DIR)/ports_func_SS.csv
+	$(CLUSTER_CONSTRAINTS) --mode func --liberty $(HANDOFF_DIR)/$(TOP)_func_SS.lib \
+	    --port-clocks $(CLUSTER_DIR)/ports_func_SS.csv --out $@
+$(HANDOFF_DIR)/$(TOP)_shift_cluster.sdc: $(CLUSTER_SOURCES) $(HANDOFF_DIR)/$(TOP)_shift_SS.lib
+	$(CLUSTER_CONSTRAINTS) --mode shift --liberty $(HANDOFF_DIR)/$(TOP)_shift_SS.lib --out $@
 
-# the check must fail where the fast views carry the slow corner's delays
-handoff-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_COPIES)
+# the wrapper that reads each view as the cluster would
+$(CLUSTER_DIR)/$(TOP)_cluster_%.v $(CLUSTER_DIR)/groups_%.tcl: $(CLUSTER_SOURCES) flow/cluster_wrapper.py $(HANDOFF_DIR)/$(TOP)_%_SS.lib
+	@mkdir -p $(CLUSTER_DIR)
+	python3 flow/cluster_wrapper.py --mode $* --design $(TOP) --liberty $(HANDOFF_DIR)/$(TOP)_$*_SS.lib \
+	    --limits signoff/$(TOP).limits.toml --config signoff/$(TOP).toml \
+	    --netlist $(CLUSTER_DIR)/$(TOP)_cluster_$*.v --groups $(CLUSTER_DIR)/groups_$*.tcl
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP)_pins.csv $(CLUSTER_FILES) cluster-read
+	$(VIEW_CHECK) $(VIEW_LIBERTY) $(foreach mode,$(VIEW_MODES),$(call cluster_check,$(mode),$(HANDOFF_DIR)/$(TOP)_$(mode)_cluster.sdc))
+
+# The check must fail where the fast views carry the slow corner's delays, and
+# where the cluster's file lacks the quarter_clk clock and the hold multicycle
+# path of trace_ready; the wrapper read must fail without the multicycle paths.
+handoff-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(CLUSTER_FILES) cluster-read-bad
+	@mkdir -p $(CLUSTER_DIR)/bad
+	@grep -v -e '^create_generated_clock -name quarter_clk' -e '^set_multicycle_path -hold -end 1 ' \
+	    $(HANDOFF_DIR)/$(TOP)_func_cluster.sdc > $(CLUSTER_DIR)/bad/$(TOP)_func_cluster_lacking.sdc
 	@if $(VIEW_CHECK) $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	    --liberty $(mode) $(corner) $(HANDOFF_DIR)/$(TOP)_$(mode)_SS.lib)) > $(HANDOFF_DIR)/check_bad.log 2>&1; then \
-	    cat $(HANDOFF_DIR)/check_bad.log; echo "the check passed fast views with slow delays"; exit 1; fi
-	@grep -q 'FF not faster than SS' $(HANDOFF_DIR)/check_bad.log || { cat $(HANDOFF_DIR)/check_bad.log; \
-	    echo "the slow delays in the fast views are not reported"; exit 1; }
-	@grep 'FAIL' $(HANDOFF_DIR)/check_bad.log | head -n 3
-	@echo "fast views with slow delays fail as they must"
+	    --liberty $(mode) $(corner) $(HANDOFF_DIR)/$(TOP)_$(mode)_SS.lib)) \
+	    $(call cluster_check,func,$(CLUSTER_DIR)/bad/$(TOP)_func_cluster_lacking.sdc) \
+	    > $(HANDOFF_DIR)/check_bad.log 2>&1; then \
+	    cat $(HANDOFF_DIR)/check_bad.log; echo "the check passed bad views and a bad cluster file"; exit 1; fi
+	@for fault in 'FF not faster than SS' 'no generated clock quarter_clk' \
+	    'input trace_ready on half_clk has no hold -end 1 multicycle path'; do \
+	    grep -qF "$$fault" $(HANDOFF_DIR)/check_bad.log || { cat $(HANDOFF_DIR)/check_bad.log; \
+	    echo "not reported: $$fault"; exit 1; }; done
+	@grep 'FAIL' $(HANDOFF_DIR)/check_bad.log | grep -v 'not faster' | head -n 3
+	@grep 'FAIL' $(HANDOFF_DIR)/check_bad.log | grep 'not faster' | head -n 2
+	@echo "fast views with slow delays and a cluster file without a divided clock and a phase fail as they must"
