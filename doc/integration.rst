@@ -1,7 +1,7 @@
 Cobh-DTE integration notes
 ==========================
 
-Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. The figures below come from run r06 (commit cbc225a), whose views ``make handoff`` built from a layout equal to that of run r05.
+Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. The figures below come from run r06 (commit cbc225a), whose views ``make handoff`` built from a layout equal to that of run r05, and the cluster's read of the views from run r07 (commit 488ef3d) on the same layout.
 
 Views
 -----
@@ -25,10 +25,12 @@ Views
      - the block's constraints of each mode as sign-off reads them, with the port budgets resolved against the layout's clock arrivals
    * - ``cobh_dte_func_SS.lib``, ``cobh_dte_func_FF.lib``, ``cobh_dte_shift_SS.lib``, ``cobh_dte_shift_FF.lib``
      - the timing views, one for each mode and corner
+   * - ``cobh_dte_func_cluster.sdc``, ``cobh_dte_shift_cluster.sdc``
+     - the cluster's constraints for the block's ports in each mode (section "Timing views")
    * - ``cobh_dte_pins.csv``
      - the pin placement: name, direction, layer, centre and edge of every signal pin
 
-The check (``flow/check_views.py``) requires the abstract to have the die's size and the layout's pins on the same layers and places, the netlist and every timing view to have exactly the layout's ports, every port except those listed below to have a timing arc or check against the mode's clock, and every delay in a fast view to be shorter than in the slow view of its mode. ``make handoff-check-bad`` gives it fast views that carry the slow delays, and passes only if the check fails on them.
+The check (``flow/check_views.py``) requires the abstract to have the die's size and the layout's pins on the same layers and places, the netlist and every timing view to have exactly the layout's ports, every timing view to state the die area, every port except those listed below to have a timing arc or check against the mode's clock, and every delay in a fast view to be shorter than in the slow view of its mode. It also compares each cluster constraint file with the block's constraints of the same mode. Every clock of the block must be defined there, the divided clocks with the block's edges, and every port that the block times on a divided clock must have its setup and hold multicycle pair, while no other port may have one. ``make handoff-check-bad`` gives it fast views that carry the slow delays and a functional cluster file without ``quarter_clk`` and without the hold multicycle path of ``trace_ready``, and passes only if the check reports all three.
 
 Placement and pins
 ------------------
@@ -80,9 +82,92 @@ Timing views
 
 Each view was written with one corner loaded, so the fast views keep the fast corner's delays. They hold no port drivers, loads or derates, so the cluster applies its own driving cells, loads and on-chip variation to the block's arcs as to any cell. Paths that stay inside the block are not in the views. Sign-off timed them with 5% on-chip variation and 10% on the register files, whose timing is typical only.
 
-Every port is related to ``core_clk`` in the functional views and to ``scan_clk`` in the shift views, because the divided clocks are generated inside the block. The trace port changes and is sampled only at ``half_clk`` edges, and the AHB-Lite slave only at ``quarter_clk`` edges, but a view cannot tell which ``core_clk`` edges those are. The cluster's analysis therefore times these ports within one ``core_clk`` period, which is safe but leaves them less time than the specification's budgets (1,000 ps outside the block on ``half_clk``, 1,800 ps on ``quarter_clk``). Where the cluster needs the full budget, it can add multicycle paths of 2 and 4 ``core_clk`` cycles on these ports, because the block holds the trace port outputs stable for a whole ``half_clk`` cycle and the AHB-Lite outputs for a whole ``quarter_clk`` cycle. Such paths are the cluster's exceptions, with the phase that ``div_sync`` sets.
+Every port is related to ``core_clk`` in the functional views and to ``scan_clk`` in the shift views, because the divided clocks are generated inside the block. The trace port changes and is sampled only at ``half_clk`` edges, and the AHB-Lite slave only at ``quarter_clk`` edges, but a view cannot tell which ``core_clk`` edges those are. A cluster that read the views alone would time these ports within one ``core_clk`` period, with less time than the specification's budgets. ``make handoff`` therefore also writes the cluster's constraints for the block's ports, one file for each mode (``flow/cluster_constraints.py``).
 
-The ports without arcs are ``scan_en`` and ``scan_mode`` (constant in each mode by case analysis), the clock of the other mode, and the AHB-Lite inputs that the slave ignores (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``). The Liberty area is the area of the cells and macros (16,964 um\ :sup:`2`), not the block's footprint, which the abstract gives.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``cobh_dte_func_cluster.sdc``
+     - ``core_clk``, and ``half_clk`` and ``quarter_clk`` as clocks generated from it that rise at the edge where the cluster's divide-by-4 wraps, which is where the cluster asserts ``div_sync`` (interface specification, section "Clocks"); multicycle paths of 2 cycles (hold 1) on the trace port and of 4 cycles (hold 3) on the AHB-Lite slave, counted in ``core_clk`` cycles at the launching end for outputs and at the capturing end for inputs, each with its reason from the RTL; the outside budget of every port group
+   * - ``cobh_dte_shift_cluster.sdc``
+     - ``scan_clk``, and the tester's budget of 2,500 ps each way at every port
+
+The files name the block's instance ``u_dte`` and take the divided clocks from ports ``half_clk`` and ``quarter_clk``, as the wrapper below has them. The script writes them for the cluster's own names with ``--instance``, ``--core-clock``, ``--half-clock`` and ``--quarter-clock``. It writes a multicycle path only where a router session on the final layout (``flow/port_clocks.tcl``) finds every register, clock gate and macro that launches or captures the port on the port's own divided clock, and it stops on any other port. The AHB-Lite inputs that the slave ignores reach no register and get no multicycle path.
+
+The views were read as the cluster would read them. A wrapper (``flow/cluster_wrapper.py``) holds the timing view of the block and one ``DFFHQNx1_ASAP7_75t_R`` at every port of each group, on the cluster's clock of that group, and ``make cluster-read`` times it with the cluster's constraints in one router session for each mode and corner (``flow/cluster_read.tcl``). The clocks are ideal, and at an ideal clock the timer takes the view's clock tree path off its arcs, as for a cluster whose tree is balanced to the block's. For each group the read gives the latest arrival at the block's output pins against the divided period less the outside budget, and the block's required time at its input pins against the outside budget, both counted from the cluster's launching edge. It fails on a negative margin or slack, and on a group without a timed port. ``make cluster-read-bad`` reads the functional view with the multicycle paths taken out and passes only if the trace and AHB-Lite groups fail their budgets. The functional read of run r07 is as follows, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget
+     - at the pins, SS
+     - limit
+     - setup slack, SS
+     - hold slack, SS
+     - hold slack, FF
+   * - retirement inputs
+     - 600
+     - required at 892.0
+     - 600.0
+     - 824.4
+     - 323.5
+     - 160.6
+   * - ``div_sync``
+     - 500
+     - required at 935.5
+     - 500.0
+     - 854.5
+     - 380.0
+     - 192.0
+   * - ``trace_ready``
+     - 1,000
+     - required at 1,683.1
+     - 1,000.0
+     - 1,613.4
+     - 381.4
+     - 180.4
+   * - ``trace_valid``, ``trace_data``
+     - 1,000
+     - arrival 224.7
+     - 1,222.0
+     - 1,901.3
+     - 271.1
+     - 135.7
+   * - AHB-Lite inputs
+     - 1,800
+     - required at 3,532.0
+     - 1,800.0
+     - 3,464.5
+     - 329.5
+     - 148.3
+   * - AHB-Lite outputs
+     - 1,800
+     - arrival 153.5
+     - 2,644.0
+     - 4,128.8
+     - 245.4
+     - 128.4
+   * - scan inputs
+     - 555
+     - required at 892.0
+     - 555.0
+     - 824.3
+     - 318.0
+     - 155.0
+   * - scan outputs
+     - 555
+     - arrival 176.7
+     - 556.0
+     - 872.7
+     - 153.4
+     - 71.0
+
+In shift mode every group has at least 6,321 ps of margin on the tester's budget, and the least hold slack is 71.0 ps (scan outputs at FF). The timer takes the view's latest clock tree path (470 ps at SS) off the arcs that launch and the earliest (262 ps) off the checks that capture, whereas the block's registers arrive at 335 ps on ``core_clk``, 413 ps on ``half_clk`` and 396 ps on ``quarter_clk`` on average. Against a tree balanced to those averages, the read is optimistic by up to 151 ps on input setup, 136 ps on input hold and 136 ps on output arrival at SS. Every margin in the table is larger than that.
+
+The ports without arcs are ``scan_en`` and ``scan_mode`` (constant in each mode by case analysis), the clock of the other mode, and the AHB-Lite inputs that the slave ignores (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``). The Liberty area is the die area (31,089.6 um\ :sup:`2`), which the view writer takes from the layout, so that the cluster counts the block's footprint. The cells and macros take 16,964 um\ :sup:`2` of it.
 
 Scan
 ----
@@ -92,4 +177,4 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,063 t
 What is not covered
 -------------------
 
-The views were checked against the layout and against each other, but no cluster-level analysis has read them. In particular, the block's timing in the views has not been compared with a flat analysis of the block inside a cluster. The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate.
+The views were checked against the layout and against each other, and read through a wrapper with the cluster's constraints, but the block's timing in the views has not been compared with a flat analysis of the block inside a cluster. The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate.

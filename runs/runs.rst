@@ -81,4 +81,4 @@ Each row is one build of the whole design at full size. Slack is the worst at th
      - 77,614
      - 12,010
 
-Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst``, ``r03_groups_and_scan.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst`` and ``r06_handoff.rst``.
+Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst``, ``r03_groups_and_scan.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``, ``r06_handoff.rst`` and ``r07_cluster_read.rst`` (the cluster's read of the views, on the layout of r06).
