@@ -1,5 +1,5 @@
 r07: the cluster's constraints and a read of the views
-=====================================================
+======================================================
 
 This run writes the cluster's constraints for the block's ports and reads every timing view through a wrapper with them (``make handoff handoff-check-bad`` at commit 488ef3d, on the final layout of run r06, whose ``final.def`` has the MD5 checksum f049be927f8342086187bc02629084c4). No layout step ran again.
 
