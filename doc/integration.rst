@@ -39,15 +39,24 @@ The 1,120 pins of the wide interfaces sit on the north edge in the cluster's ord
 
 The obstructions cover every layer over the whole block, so the cluster routes no wire across it. A wire reaches a pin from outside the block's edge on the pin's own layer.
 
+Register-file abstract
+----------------------
+
+The block was routed against a copy of the kit's abstract of ``fakeregfile_128x64`` whose M4 supply stripes start 72 nm east of the pin column, as the kit's 64x64 register file has them. The kit's own 128x64 abstract starts them 24 nm from the pins, closer than the wide-metal spacing of M4, so that every wire landing on a pin beside a stripe breaks the spacing rule (design review, finding P1). Pins, size and obstructions of the copy are the kit's, and ``flow/macro_abstract.py`` writes it at build time. The macro views used at die assembly must keep the 72 nm spacing, or the block must be routed again against the real abstract.
+
 Power
 -----
 
-``VDD`` and ``VSS`` are 19 vertical M9 straps each, 1.6 um wide at a pitch of 10.8 um, with horizontal M8 straps below them. The cluster connects to the M9 straps from above. The block's static IR drop is 2.62% (18.4 mV) at the workload's 160 mW, with every M9 strap taken as an ideal supply. That is close to the 3% limit of the specification, so little of that limit is left for the cluster's and the die's grids if the limit is read as one for all levels. The figure is an estimate, because 139 mW of it are the register files' power as the kit's Liberty states it. At the specification's 3 mW per dictionary macro and 2 mW per FIFO macro the block would draw about 74 mW.
+``VDD`` and ``VSS`` are 19 vertical M9 straps each, 1.6 um wide at a pitch of 10.8 um, with horizontal M8 straps below them. The cluster connects to the M9 straps from above.
+
+The block's static IR drop, with every M9 strap taken as an ideal supply, is 2.52% on ``VDD`` and 2.62% (18.4 mV of 0.7 V) on ``VSS``, at the 160.1 mW of the sign-off workload at the typical corner (run r06). Of that power, 138.6 mW are the 18 register files: the power that the kit's macro Liberty gives, plus 3 mW on every register file from the limits, the two FIFO macros included, for which the specification gives 2 mW. The block therefore leaves 0.38% of the specification's 3% (about 2.7 mV) to the cluster's and the die's grids, if the limit is one for all levels. The figure is an estimate, because the register files have no power model of their own. At the specification's 3 mW per dictionary macro and 2 mW per FIFO macro alone the block would draw about 74 mW.
 
 Clocks and resets
 -----------------
 
-``core_clk`` is the only functional clock port. The block divides it into ``half_clk`` and ``quarter_clk`` with clock gates, and ``div_sync``, timed as an input on ``core_clk``, aligns the divided edges with the cluster's dividers (interface specification, section "Clocks"). The insertion delay from the ``core_clk`` pin to the registers averages 355 ps at the slow corner, against the specification's 350 ps, and 433 and 415 ps on the divided branches against 420 ps. The cluster balances its tree to the block's pin with these figures. The views state the spread of the tree from the pin as minimum and maximum clock tree paths.
+``core_clk`` is the only functional clock port. The block divides it into ``half_clk`` and ``quarter_clk`` with clock gates that pass every second and every fourth ``core_clk`` pulse, so each divided clock rises with a ``core_clk`` edge and is high for one ``core_clk`` phase. ``div_sync``, timed as an input on ``core_clk``, aligns the divided edges with the cluster's dividers (interface specification, section "Clocks"). The cluster asserts it at the edge where its own divide-by-4 wraps, and from then on every fourth ``core_clk`` edge is a ``quarter_clk`` edge and every second one a ``half_clk`` edge, in the block and in the cluster alike. The cluster's constraints (section "Timing views") define the cluster's divided clocks in that phase.
+
+The insertion delay from the ``core_clk`` pin to the registers averages 354.8 ps at the slow corner in functional mode, against the specification's 350 ps, and 433.2 and 414.8 ps on the ``half_clk`` and ``quarter_clk`` branches against 420 ps (the project's clock measurement, run r05). Sign-off's mean arrival at the port registers alone is 344.8, 423.3 and 406.0 ps (run r06). The cluster balances its tree to the block's pin with these figures. The views state the spread of the tree from the pin as minimum and maximum clock tree paths.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +177,67 @@ The views were read as the cluster would read them. A wrapper (``flow/cluster_wr
 In shift mode every group has at least 6,321 ps of margin on the tester's budget, and the least hold slack is 71.0 ps (scan outputs at FF). The timer takes the view's latest clock tree path (470 ps at SS) off the arcs that launch and the earliest (262 ps) off the checks that capture, whereas the block's registers arrive at 335 ps on ``core_clk``, 413 ps on ``half_clk`` and 396 ps on ``quarter_clk`` on average. Against a tree balanced to those averages, the read is optimistic by up to 151 ps on input setup, 136 ps on input hold and 136 ps on output arrival at SS. Every margin in the table is larger than that.
 
 The ports without arcs are ``scan_en`` and ``scan_mode`` (constant in each mode by case analysis), the clock of the other mode, and the AHB-Lite inputs that the slave ignores (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``). The Liberty area is the die area (31,089.6 um\ :sup:`2`), which the view writer takes from the layout, so that the cluster counts the block's footprint. The cells and macros take 16,964 um\ :sup:`2` of it.
+
+Margins at the ports
+--------------------
+
+The cluster inherits the block's slack at its ports. The table gives sign-off's figures of run r06 in ps, at the block's own port budgets (those of the specification, and the tester's 2,500 ps each way in shift mode). For an output it is the worst slack at its pins, and for an input the least slack among the endpoints whose worst path starts at one of its pins. Hold is worst at FF in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - func setup, SS
+     - func hold, FF
+     - shift setup, SS
+     - shift hold, FF
+   * - retirement inputs
+     - 166.9
+     - 23.5
+     - 6,885.9
+     - 25.9
+   * - ``div_sync``
+     - 319.3
+     - 45.6
+     - 6,938.4
+     - 47.9
+   * - ``trace_ready``
+     - 456.3
+     - none (see below)
+     - 6,547.9
+     - 34.7
+   * - ``trace_valid``, ``trace_data``
+     - 864.7
+     - 60.9
+     - 6,828.8
+     - 102.4
+   * - AHB-Lite inputs
+     - 1,494.6
+     - 63.5
+     - 6,171.2
+     - 8.7
+   * - AHB-Lite outputs
+     - 2,273.8
+     - 61.2
+     - 6,901.3
+     - 96.2
+   * - ``scan_in``
+     - 209.0
+     - 17.0
+     - 6,883.1
+     - 19.3
+   * - ``scan_out``
+     - 193.5
+     - 45.9
+     - 6,872.6
+     - 44.1
+   * - resets (bound of one ``core_clk`` period)
+     - 1,017.7
+     - no hold check
+     - 1,017.7
+     - no hold check
+
+No endpoint's worst hold path in functional mode starts at ``trace_ready``, so sign-off's endpoint figures give it no hold slack. The wrapper read above gives it 180.4 ps at FF. The least hold slack of the block, 8.7 ps, is at an AHB-Lite input in shift mode at FF, where the tester's budget has no minimum delay. The smallest functional margins are 166.9 ps of setup on the retirement inputs beyond their 600 ps budget and 17.0 ps of hold on the scan inputs. A cluster whose wires to these pins take more than their budget, or arrive earlier than the budget's minimum, must keep within these margins.
 
 Scan
 ----
