@@ -195,6 +195,8 @@ Clock gating and scan
 
 Clock gates are ``clock_gate`` wrappers around ``ICGx2_ASAP7_75t_L`` cells, placed in the RTL, with ``scan_en`` as test enable. There is one gate per lane and one per wide register group (port data register, each skid entry, each queue entry, the formatter record, the open and offered words, and the output stage's word registers). A gate's enable includes its group's synchronous reset and every pending handshake. The lane gate is open while the lane is in reset, while its tracing is enabled, and while any of these is set: a valid bit of P, F, H, R, C or U, a skid entry, a queue entry, the formatter record, the open or offered word, a pending count or a pending restart. A gate that closed with a lone access in H or R after a disable would hold its record until the next enable, and one that closed with an offered word would miss its grant and send the word twice.
 
+The lane gate closes, seen at the lane's ports, at most ``SKID_DEPTH`` + 7 ``core_clk`` cycles (8 in this build) after the lane's last accepted access once its tracing is disabled and no word of the lane is offered to the arbiter. In the worst case the lane still holds a full skid, one count slot, four slots in H, R and the record queue and a formatter record, and its last slot reaches the open word ``SKID_DEPTH`` + 6 cycles later, which the packer closes in the next cycle. The gate opens at the first ``core_clk`` edge at which the lane's tracing enable is high, because that enable is a term of the gate's enable, so the first access after an enable finds the lane clock running. A bench check bound to every lane holds each lane to both numbers (review finding T4).
+
 The design has full scan with 16 chains. About 16,700 flops give chains of about 1,040 flops, and one shift load at 100 MHz takes about 10.4 us. Synthesis maps every flop to the ``SDFH`` scan flop of its size with its scan enable on ``scan_en``, and the chains are stitched by location after global placement, following the leaves of the clock tree. A ``DLLx1`` lockup latch is inserted wherever a chain passes from one clock branch to another (the core tree, each lane gate, the ``half_clk`` and ``quarter_clk`` branches). No chain ends on the first stage of a reset synchronizer. Because ``SDFH`` flops have only an inverted output, the chains invert, and the shift test accounts for it.
 
 Memories
