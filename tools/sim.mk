@@ -1,5 +1,5 @@
 BENCH_TOP := cobh_dte_tb
-BENCH_FILES := tb/dte_tb_pkg.sv tb/cobh_dte_tb.sv
+BENCH_FILES := tb/dte_tb_pkg.sv tb/cobh_dte_tb.sv tb/dte_queue_checks.sv tb/dte_packer_checks.sv tb/dte_lane_checks.sv
 BENCH_RUNS := workload stall overflow filters enable sequences issue_rate resets reset_together div_sync ahb
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD := +period_ns=1.111
@@ -37,5 +37,39 @@ bench-verilator:
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.verilator.log | tail -n 1); \
 	  echo "$$run: $$last"; \
 	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+	done; \
+	exit $$status
+
+# Each fault under tests/faults names the run that shows it and the message of
+# the bench check that must catch it. It is applied to a copy of rtl/.
+BENCH_BAD_DIR := $(BUILD)/bench_checks_bad
+BENCH_FAULTS := $(wildcard tests/faults/*.patch)
+
+.PHONY: bench-checks-bad
+
+bench-checks-bad:
+	@rm -rf $(BENCH_BAD_DIR)
+	@mkdir -p $(BENCH_BAD_DIR)
+	@status=0; \
+	if [ -z "$(BENCH_FAULTS)" ]; then echo "no fault under tests/faults"; exit 1; fi; \
+	for fault in $(BENCH_FAULTS); do \
+	  name=$$(basename $$fault .patch); \
+	  dir=$(BENCH_BAD_DIR)/$$name; \
+	  run=$$(sed -n 's/^run: //p' $$fault); \
+	  message=$$(sed -n 's/^expect: //p' $$fault); \
+	  if [ -z "$$run" ] || [ -z "$$message" ]; then echo "$$name: no run or message given"; status=1; continue; fi; \
+	  mkdir -p $$dir && cp -r rtl $$dir/; \
+	  if ! patch -p1 -d $$dir < $$fault > $$dir/patch.log 2>&1; then echo "$$name: the fault does not apply"; status=1; continue; fi; \
+	  poppy sim $(addprefix $$dir/,$(SIM_MODELS) $(RTL_FILES)) $(BENCH_FILES) --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    --threads $(THREADS) +test=$$run $(BENCH_PERIOD) > $$dir/$$run.log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^poppy: ' $$dir/$$run.log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^ERROR: ' $$dir/$$run.log; then \
+	    echo "$$name: run $$run passed"; status=1; \
+	  elif grep -qF -- "$$message" $$dir/$$run.log; then \
+	    echo "$$name: run $$run fails with \"$$message\""; \
+	  else \
+	    echo "$$name: run $$run fails without \"$$message\""; status=1; \
+	  fi; \
 	done; \
 	exit $$status
