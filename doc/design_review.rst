@@ -1,7 +1,7 @@
 Cobh-DTE design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T7, and those found by the layout runs P1. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
+The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T6, and those found by the layout runs P1. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +111,12 @@ The plan was reviewed before design work by working concrete cases through it, i
      - A lane clock gate whose enable is held at 1 (mutant draws: the lane enable expression stuck at 1, the dictionary's, the ingress's or a pending count's busy term stuck at 1, or the core reset term stuck at 1) passed every bench run, because it costs only power and changes nothing at the ports.
      - medium
      - None in the design. A bench check bound to every lane requires its clock to stop at most ``SKID_DEPTH`` + 7 cycles after the lane falls quiet with tracing disabled, and to run at the first edge at which tracing is enabled (design specification, section "Clock gating and scan").
-     - sign-off mutant check, through the extra bench that holds the bound checks (runs ``enable``, ``workload``, ``stall``); ``make bench``; ``make bench-checks-bad`` (lane 5 gate enable tied to 1 fails "lane gate check: lane 5 clock still runs")
+     - ``make bench``; ``make bench-checks-bad`` (lane 5 gate enable tied to 1 fails "lane gate check: lane 5 clock still runs"); sign-off's coverage check, whose extra bench runs the bound checks on the RTL and stops with an error when one fires; RTL copies with the survivors of run r08 fail the same way. Sign-off's mutant check simulates a flattened netlist, where the checks have nothing to bind to, so these mutants remain survivors there (run r08).
    * - T5
      - Four assertions in the record queue and the packer (push into a full queue, pop from an empty one, a grant without an offered word, an empty record group) fired in a run from a random start state before reset had reached them, and were removed from the RTL at the freeze.
      - low
-     - The four checks stand in the bench as checkers bound to ``dte_queue`` and ``dte_packer``, armed only after their domain's reset has been seen high and then low, and they fail the run with a named error. Sign-off's design rule keeps a bench that reaches inside the design out of its bench and gatesim checks, so the bound checks run in an extra bench, which the mutant and coverage checks run, and in the simulator bench. The netlists are flat, so the checks have nothing to bind to in gatesim.
-     - ``make bench`` (all 11 runs); ``make bench-checks-bad``, one deliberate fault for each check; sign-off mutant check
+     - The four checks stand in the bench as checkers bound to ``dte_queue`` and ``dte_packer``, armed only after their domain's reset has been seen high and then low, and they fail the run with a named error. Sign-off's design rule keeps a bench that reaches inside the design out of its bench and gatesim checks, so the bound checks run in an extra bench, which sign-off's coverage check builds on the RTL with its hierarchy, and in the simulator bench. The netlists of gatesim and of the mutant check are flat, so the checks have nothing to bind to there.
+     - ``make bench`` (all 11 runs); sign-off's coverage check (runs ``enable``, ``workload`` and ``stall`` of the extra bench); ``make bench-checks-bad``, one deliberate fault for each check
    * - T6
      - A mutant that inverts one PC bit of the filter stage (``f_pc``) survived every run.
      - none
