@@ -335,6 +335,23 @@ module cobh_dte_tb;
   int          late_start_sync = 3;
   bit          late_armed = 0;
 
+  // restart causes not yet used, by the earliest core edge at which each can reach the lane. They are
+  // forgotten at the end of a drain, when every restart that they ask for has been sent. After a lane or
+  // trace reset the causes are not known until the next drain, because words may be lost with them.
+  longint      restart_causes [8][$];
+  bit          restart_causes_unknown [8];
+  bit          enabled_since_drain [8];
+  longint      filter_counts [8][$];
+
+  function automatic bit lane_enabled(bit [31:0] control, int lane);
+    return control[0] && control[8 + lane];
+  endfunction
+
+  function automatic void restart_causes_lost();
+    for (int lane = 0; lane < 8; lane++)
+      restart_causes_unknown[lane] = 1;
+  endfunction
+
   function automatic void reclassify(longint from_edge);
     for (int lane = 0; lane < 8; lane++) begin
       for (int j = logs[lane].entry.size() - 1; j >= 0; j--) begin
@@ -626,11 +643,42 @@ module cobh_dte_tb;
   string        capture_codes [$];
   bit [123:0]   capture_payload [$];
 
+  // a restart uses up the oldest cause that came before it, unless one of its counts had passed 65535
+  function automatic void check_restart_cause(int lane, longint number);
+    lane_decoder decoder;
+    longint      limit;
+    longint      traced_min;
+    longint      traced_max;
+    longint      filtered_max;
+    longint      latest;
+    decoder = main[lane];
+    if (!decoder.active || decoder.epoch_pending || restart_causes_unknown[lane] || number < decoder.pointer)
+      return;
+    limit = number < decoder.log.entry.size() ? number : decoder.log.entry.size();
+    decoder.log.count_classes(decoder.pointer, limit, traced_min, traced_max, filtered_max);
+    if (traced_max - decoder.pending_drops > COUNT_MAX || filtered_max - decoder.pending_filters > COUNT_MAX)
+      return;
+    // the group that carries a restart is made within a few edges of the access it names
+    latest = number < decoder.log.entry.size() ? decoder.log.entry[number].at_edge + 8 : edge_count;
+    for (int k = 0; k < restart_causes[lane].size(); k++)
+      if (restart_causes[lane][k] <= latest) begin
+        restart_causes[lane].delete(k);
+        return;
+      end
+    fail($sformatf("lane %0d: restart at access %0d without a cause, no reset, enable or sync word is left for it and accesses %0d to %0d hold only %0d filtered and %0d traced beyond their count records",
+                   lane, number, decoder.pointer, limit - 1, filtered_max - decoder.pending_filters,
+                   traced_max - decoder.pending_drops));
+  endfunction
+
   function automatic void deliver(int lane, int code, longint number, bit [7:0] mask, bit [63:0] diff,
                                   longint count, int nibble);
     if (verbose && lane == verbose_lane)
       $display("record lane %0d at %0.3f ns: code %0d number %0d mask %02h diff %016h count %0d", lane, $realtime,
                code, number, mask, diff, count);
+    if (code == 5)
+      filter_counts[lane].push_back(count);
+    if (code == 6)
+      check_restart_cause(lane, number);
     main[lane].record(code, number, mask, diff, count, nibble);
     if (late_armed)
       late[lane].record(code, number, mask, diff, count, nibble);
@@ -762,9 +810,12 @@ module cobh_dte_tb;
         fail($sformatf("sync word timestamp %0d above the count %0d at its transfer", stamp, ts_high_bound(at_edge)));
       sync_floor = stamp;
     end
-    for (int lane = 0; lane < 8; lane++)
+    for (int lane = 0; lane < 8; lane++) begin
       if (lane_stably_enabled(lane, at_edge))
         main[lane].restart_due = 1;
+      if (enabled_since_drain[lane] || lane_enabled(reg_control, lane))
+        restart_causes[lane].push_back(-NEVER);
+    end
     if (capture_on) begin
       capture_lane.push_back(8);
       capture_lookups.push_back(0);
@@ -918,9 +969,11 @@ module cobh_dte_tb;
     bit        was_enabled;
     bit [63:0] held;
     bit        high_known;
+    bit [31:0] control_before;
     strobe = lane_mask(address[1:0], size);
     merged = (register_value(address) & ~strobe) | (wdata & strobe);
     was_enabled = reg_control[0];
+    control_before = reg_control;
     case ({address[11:2], 2'b00})
       ADDRESS_CONTROL: reg_control = merged & 32'h0000_FF01;
       ADDRESS_FILTER: reg_filter = merged & 32'h0000_0033;
@@ -953,6 +1006,12 @@ module cobh_dte_tb;
       history.change(at_edge, at_edge, mirror_config());
       reclassify(at_edge);
     end
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_enabled(reg_control, lane)) begin
+        enabled_since_drain[lane] = 1;
+        if (!lane_enabled(control_before, lane))
+          restart_causes[lane].push_back(at_edge);
+      end
     if (!was_enabled && reg_control[0] && ts_known)
       sync_floor = ts_low_bound(at_edge);
     if (!was_enabled && reg_control[0]) begin
@@ -1149,6 +1208,7 @@ module cobh_dte_tb;
   task automatic core_reset_assert();
     core_rst_n = 0;
     $display("%0s from edge %0d", "core_rst_n low", edge_count + 1);
+    restart_causes_lost();
     lanes_accepting = 0;
     epoch++;
     for (int lane = 0; lane < 8; lane++) begin
@@ -1161,6 +1221,7 @@ module cobh_dte_tb;
   task automatic core_reset_release();
     core_rst_n = 1;
     $display("%0s from edge %0d", "core_rst_n high", edge_count + 1);
+    restart_causes_lost();
     core_release_edge = edge_count + 1;
     lanes_accept_from = core_release_edge + 2;
     for (int lane = 0; lane < 8; lane++)
@@ -1171,6 +1232,7 @@ module cobh_dte_tb;
   task automatic trace_reset_assert();
     trace_rst_n = 0;
     $display("%0s from edge %0d", "trace_rst_n low", edge_count + 1);
+    restart_causes_lost();
     trace_low_from = half_at_or_after(edge_count + 1) + 6;
     trace_low_until = NEVER;
     holding = 0;
@@ -1188,6 +1250,7 @@ module cobh_dte_tb;
     longint release_half;
     trace_rst_n = 1;
     $display("%0s from edge %0d", "trace_rst_n high", edge_count + 1);
+    restart_causes_lost();
     release_half = half_at_or_after(edge_count + 1);
     trace_low_until = release_half + 4;
     if (history.current().trace_enable) begin
@@ -1332,6 +1395,9 @@ module cobh_dte_tb;
         late[lane].check_caught_up();
       if (main[lane].restart_due)
         fail($sformatf("lane %0d: no restart record after a sync word while its tracing was enabled", lane));
+      restart_causes[lane].delete();
+      restart_causes_unknown[lane] = core_rst_n !== 1'b1 || trace_rst_n !== 1'b1;
+      enabled_since_drain[lane] = lane_enabled(reg_control, lane);
     end
     if (syncs_owed > 0)
       fail($sformatf("%0d sync words for an enable or a trace reset never came", syncs_owed));
@@ -1809,42 +1875,116 @@ module cobh_dte_tb;
     check_counters();
   endtask
 
-  // lane 0 drops past 65535 and must restart; lane 1 filters past 65535 with an empty skid and must send the
-  // full count alone and go on counting
+  // in each of two long stalls one lane drops past 65535 and must restart. Half of the lanes filter past 65535
+  // with an empty skid and must send the full count alone and go on counting. The other lanes first fill
+  // their skid with misses, so that their filter count cannot leave, and must restart after the 65536th
+  // filtered access. The second stall swaps the halves, so that every lane sends a full count alone.
+  localparam int ROLE_DROPS = 0;
+  localparam int ROLE_EMPTY_SKID = 1;
+  localparam int ROLE_FULL_SKID = 2;
+
+  function automatic int overflow_role(int lane, int stall);
+    if (lane == stall)
+      return ROLE_DROPS;
+    return (lane + stall) % 2 == 1 ? ROLE_EMPTY_SKID : ROLE_FULL_SKID;
+  endfunction
+
   task automatic run_overflow();
-    longint restarts_before;
-    watchdog_edges = 85000;
+    longint restarts_before [8];
+    longint drops_before [8];
+    longint first [8];
+    longint filtered;
+    longint sum;
+    longint overflow_access;
+    longint restart_number;
+    string  seen;
+    watchdog_edges = 160000;
     bring_up(0);
     program_ranges(32'h1000_0000, 32'h1FFF_FFFF, 32'h8000_0000, 32'h8FFF_FFFF);
-    configure(32'h0000_0301, 32'h33, 0);
+    configure(32'h0000_FF01, 32'h33, 0);
     cycles(50);
     drain();
-    restarts_before = main[1].restarts;
-    ready_mode = READY_LOW;
-    traffic(0, KIND_MISSES, 100);
-    outside_percent[0] = 0;
-    traffic(1, KIND_MIXED, 100);
-    outside_percent[1] = 100;
-    cycles(68000);
-    ready_mode = READY_HIGH;
-    cycles(300);
-    drain();
-    if (main[0].recorded_drops + main[0].skipped_min <= COUNT_MAX)
-      fail($sformatf("bench: only %0d drops in the stall", main[0].recorded_drops + main[0].skipped_min));
-    if (main[0].largest_skip <= COUNT_MAX)
-      fail($sformatf("lane 0: no restart covered more than %0d accesses after more than %0d drops (largest %0d)",
-                     COUNT_MAX, COUNT_MAX, main[0].largest_skip));
-    if (main[1].full_filter_records != 1)
-      fail($sformatf("lane 1: %0d filter records of %0d after %0d filtered accesses, expected one",
-                     main[1].full_filter_records, COUNT_MAX, main[1].recorded_filters));
-    if (main[1].restarts != restarts_before)
-      fail($sformatf("lane 1: %0d restarts while only its filter count grew", main[1].restarts - restarts_before));
-    check_counters();
+    for (int stall = 0; stall < 2; stall++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        restarts_before[lane] = main[lane].restarts;
+        drops_before[lane] = main[lane].recorded_drops + main[lane].skipped_min;
+        main[lane].largest_skip = 0;
+        first[lane] = logs[lane].entry.size();
+        filter_counts[lane].delete();
+        traffic(lane, overflow_role(lane, stall) == ROLE_EMPTY_SKID ? KIND_MIXED : KIND_MISSES, 100);
+        outside_percent[lane] = overflow_role(lane, stall) == ROLE_EMPTY_SKID ? 100 : 0;
+      end
+      ready_mode = READY_LOW;
+      cycles(600);
+      for (int lane = 0; lane < 8; lane++)
+        if (overflow_role(lane, stall) == ROLE_FULL_SKID) begin
+          traffic(lane, KIND_MIXED, 100);
+          outside_percent[lane] = 100;
+        end
+      cycles(67400);
+      ready_mode = READY_HIGH;
+      cycles(300);
+      drain();
 
-    // counts stay exact after the restart
-    traffic(0, KIND_MIXED, 60);
-    traffic(1, KIND_MIXED, 60);
-    outside_percent[1] = 50;
+      for (int lane = 0; lane < 8; lane++) begin
+        seen = "";
+        sum = 0;
+        for (int k = 0; k < filter_counts[lane].size(); k++) begin
+          seen = {seen, $sformatf(" %0d", filter_counts[lane][k])};
+          sum += filter_counts[lane][k];
+        end
+        if (seen == "")
+          seen = " none";
+        restart_number = main[lane].restart_numbers[main[lane].restart_numbers.size() - 1];
+        case (overflow_role(lane, stall))
+          ROLE_DROPS: begin
+            if (main[lane].recorded_drops + main[lane].skipped_min - drops_before[lane] <= COUNT_MAX)
+              fail($sformatf("bench: only %0d drops in the stall on lane %0d",
+                             main[lane].recorded_drops + main[lane].skipped_min - drops_before[lane], lane));
+            if (main[lane].restarts != restarts_before[lane] + 1 || main[lane].largest_skip <= COUNT_MAX)
+              fail($sformatf("lane %0d: %0d restarts after more than %0d drops, expected one that covers more than %0d accesses (largest %0d)",
+                             lane, main[lane].restarts - restarts_before[lane], COUNT_MAX, COUNT_MAX,
+                             main[lane].largest_skip));
+          end
+          ROLE_EMPTY_SKID: begin
+            filtered = 0;
+            for (longint j = first[lane]; j < logs[lane].entry.size(); j++)
+              filtered += logs[lane].entry[j].classes == FILTERED;
+            if (filter_counts[lane].size() != 2 || filter_counts[lane][0] != COUNT_MAX
+                || filter_counts[lane][1] != filtered - COUNT_MAX)
+              fail($sformatf("lane %0d: filter records%s after %0d filtered accesses with an empty skid, expected %0d %0d",
+                             lane, seen, filtered, COUNT_MAX, filtered - COUNT_MAX));
+            if (main[lane].restarts != restarts_before[lane])
+              fail($sformatf("lane %0d: %0d restarts while only its filter count grew", lane,
+                             main[lane].restarts - restarts_before[lane]));
+          end
+          default: begin
+            overflow_access = logs[lane].entry.size();
+            for (longint j = logs[lane].entry.size() - 1; j >= first[lane]; j--)
+              if (logs[lane].entry[j].classes != FILTERED) begin
+                overflow_access = j + 1 + COUNT_MAX;
+                break;
+              end
+            if (main[lane].restarts != restarts_before[lane] + 1 || restart_number <= overflow_access)
+              fail($sformatf("lane %0d: %0d restarts behind a full skid, the last at access %0d, expected one after access %0d, the 65536th filtered",
+                             lane, main[lane].restarts - restarts_before[lane], restart_number, overflow_access));
+            filtered = 0;
+            for (longint j = restart_number; j < logs[lane].entry.size(); j++)
+              filtered += logs[lane].entry[j].classes == FILTERED;
+            if (sum != filtered)
+              fail($sformatf("lane %0d: filter records%s, expected %0d in all for the filtered accesses after the restart and none before it",
+                             lane, seen, filtered));
+          end
+        endcase
+      end
+      check_counters();
+    end
+
+    // counts stay exact after the restarts
+    for (int lane = 0; lane < 8; lane++) begin
+      traffic(lane, KIND_MIXED, 60);
+      outside_percent[lane] = 50;
+    end
     ready_mode = READY_BURSTS;
     cycles(2000);
     drain();
