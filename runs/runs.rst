@@ -81,4 +81,26 @@ Each row is one build of the whole design at full size. Slack is the worst at th
      - 77,614
      - 12,010
 
-Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst``, ``r03_groups_and_scan.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``, ``r06_handoff.rst`` and ``r07_cluster_read.rst`` (the cluster's read of the views, on the layout of r06).
+   * - r07
+     - 488ef3d
+     - cluster's constraints and a wrapper read of every timing view, on the layout of r06
+     - not timed (views read with at least 292 ps of margin at every port group)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 77,614
+     - 12,010
+
+   * - r08
+     - ec73a11
+     - two further draws of DRC windows and mutants on the layout of r06
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged in 126 windows
+     - 77,614
+     - 12,010
+
+Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst``, ``r03_groups_and_scan.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``, ``r06_handoff.rst``, ``r07_cluster_read.rst`` (the cluster's read of the views, on the layout of r06) and ``r08_sampled_checks.rst`` (further draws of the DRC windows and the mutants).
