@@ -36,7 +36,7 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/6_place.odb
 	$(SIGNOFF) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
 
-ci: model-test signoff-function place equivalence equivalence-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad bench-checks-bad
+ci: model-test signoff-function place equivalence equivalence-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad bench-checks-bad bench-seeds
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks on the final
 # layout; every step runs, and any failure fails the target. RECORD=--record renews
@@ -51,7 +51,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) clock-report clock-report-bad || status=1; \
 	$(MAKE) plan-check plan-check-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad || status=1; \
-	$(MAKE) bench bench-checks-bad || status=1; \
+	$(MAKE) bench bench-checks-bad bench-seeds || status=1; \
 	exit $$status
 
 # hand-off to the cluster: GDS, abstract, netlist, SPEF, constraints and timing

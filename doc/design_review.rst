@@ -1,7 +1,7 @@
 Cobh-DTE design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T7, and those found by the layout runs P1. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
+The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T8, and those found by the layout runs P1. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,11 @@ The plan was reviewed before design work by working concrete cases through it, i
      - medium
      - None in the design. The bench now requires every restart record to follow a cause that the interface specification names (the end of a reset, an enable, a sync word, or a count past 65,535), and the ``overflow`` run filters past 65,535 on every lane, once with an empty skid and once behind a full one. With a spare cause left between two drains, as after frequent sync words, the check only bounds the number of restarts.
      - bench run ``overflow``; the mutant on lane 5 fails it ("restart at access 65535 without a cause"), run r08
+   * - T8
+     - At seeds other than the default, four bench runs failed: decoders that resumed on a word that a trace reset then lost, a sync interval checked from a sync word made before an enable, two legal restart-only words taken for a word sent twice, and a sync word after a trace reset that a debug reset one edge later did not suppress.
+     - medium
+     - None in the design, which met the interface specification in each case. The bench's decoders resume again when a trace reset ends, an interval is checked only from a sync word made after the last change, a restart-only word may come twice, and that sync word is optional. ``sequences`` at seed 10 still fails the bench's own check on where restarts landed, not investigated.
+     - ``make bench-seeds`` (every run at seeds 1 to 4), run r08
    * - P1
      - The kit's abstract of ``fakeregfile_128x64`` starts its 96 nm M4 supply stripes 24 nm east of the pin column, where wide M4 needs 72 nm to other metal. 150 of the 210 pins stand beside a stripe, so every wire that lands on one breaks the spacing rule, and the router's patches there shorted signals to the supplies (run r04: 2,191 router markers, 7 LVS shorts).
      - high

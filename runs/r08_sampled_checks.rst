@@ -133,4 +133,11 @@ While the restart check of finding T7 was written, the bench was also run with `
    * - ``reset_together``, 4
      - sync word after 1 lane words, SYNC_INTERVAL is 256
 
-These are open. Each is either a fault of the bench's model or driver at a case that the default seeds do not reach, or a fault of the design, and none has been diagnosed yet. The ``enable`` failure at seed 4 is the case of review finding L2 (a word granted as its lane is disabled), and the dictionary mismatches follow a ``div_sync`` or a reset in mid-traffic.
+All four causes lie in the bench, and the design met the interface specification in every case traced back to its first wrong event. The bench's driver broke no rule that the specification places on the cluster (each ``div_sync`` pulse lay in its window, each reset kept its minimum length).
+
+- Dictionary mismatches (``div_sync`` at seeds 2 and 4, ``resets`` at 3 and 4): the decoders resumed when ``trace_rst_n`` fell, and words still left the port until the reset reached the output stage. A restart record in one of them became a decoder's starting point, and the reset then lost the words after it. The specification says that a decoder resumes each lane at its next restart record after words were lost at a trace reset, so the bench now resumes its decoders again when the reset ends.
+- Sync interval (``enable`` at seeds 2 and 3): with the trace port stalled in bursts, the FIFO still held sync words made before a ``TRACE_ENABLE`` change, and the bench restarted its interval count at the first of them. The interval counts from the sync word that the output stage makes, so a sync word stamped before the last enable or interval change now leaves the interval unchecked.
+- Word sent twice (``enable`` at seed 4): a sync word restarted lane 5 in the cycle before its disable, and the re-enable sent a second restart-only word with the same number, as the specification allows (a restart sent without an access carries the number that the next access will get). A word that holds only a restart may now come twice, and any other word once.
+- Sync word after a trace reset (``reset_together`` at seed 4): ``dbg_rst_n`` fell one edge after ``trace_rst_n``, so ``TRACE_ENABLE`` was still set when the output stage left its reset and a sync word was made. The bench now counts that sync word as optional.
+
+With these fixes every run passes at the default seed and at seeds 1 to 4 (``make bench-seeds``), and the same target fails as before on the bench without them. At seeds 5 to 10 every run passes except ``sequences`` at seed 10, which fails the bench's own check that enough restarts landed in the middle of traffic; it fails the same way without the fixes and has not been looked into (design review, finding T8).

@@ -632,6 +632,7 @@ module cobh_dte_tb;
   int           syncs_optional = 0;
   longint       syncs_checked = 0;
   bit           interval_unknown = 1;
+  bit [63:0]    interval_stamp = 0;
   bit           tracing_started = 0;
   longint       rate_from = NEVER;
   longint       rate_to = NEVER;
@@ -797,6 +798,10 @@ module cobh_dte_tb;
       syncs_checked += !interval_unknown;
       interval_unknown = 0;
     end
+    // the FIFO can still hold sync words made before the last enable or interval change, and their
+    // counts cover words that the interval did not count, so only a younger stamp restarts the check
+    if (ts_known && stamp < interval_stamp)
+      interval_unknown = 1;
     lane_words_since_sync = 0;
     if (data[123:64] != 0)
       fail($sformatf("sync word bits 123:64 not zero: 0x%032h", data));
@@ -1025,6 +1030,8 @@ module cobh_dte_tb;
     end
     if ({address[11:2], 2'b00} == ADDRESS_SYNC_INTERVAL || (was_enabled && !reg_control[0]))
       interval_unknown = 1;
+    if ({address[11:2], 2'b00} == ADDRESS_SYNC_INTERVAL || was_enabled != reg_control[0])
+      interval_stamp = ts_known ? ts_high_bound(at_edge) : 0;
   endfunction
 
   function automatic void ahb_complete(int d);
@@ -1253,12 +1260,21 @@ module cobh_dte_tb;
     restart_causes_lost();
     release_half = half_at_or_after(edge_count + 1);
     trace_low_until = release_half + 4;
+    // words still leave the port until the reset reaches the output stage, and a restart among them
+    // is followed by words that the reset loses, so each decoder waits for a restart after the reset
+    for (int lane = 0; lane < 8; lane++) begin
+      main[lane].resync();
+      late[lane].resync();
+    end
     if (history.current().trace_enable) begin
       expect_sync_first = 1;
       syncs_owed++;
       if (ts_known)
         sync_floor = ts_low_bound(edge_count);
-    end
+    end else if (history.last_change() >= edge_count + 1 && history.value[history.value.size() - 2].trace_enable)
+      // TRACE_ENABLE may still be set when the output stage leaves its reset, because the change that
+      // clears it (a dbg_rst_n or a write) has not surely reached the registers yet
+      syncs_optional++;
   endtask
 
   task automatic dbg_reset_assert();
@@ -2215,10 +2231,16 @@ module cobh_dte_tb;
         capture_on = 0;
         for (int i = 0; i < 3; i++)
           expect_code(5, q - d - 4 * (2 - i), 3, "disable as a word is offered");
-        for (int a = 0; a < capture_lane.size(); a++)
+        // a sync word just before the disable can restart the lane, and the enable then sends a second
+        // restart alone with the same number, so a word that holds only a restart may come twice
+        for (int a = 0; a < capture_lane.size(); a++) begin
+          int copies = 1;
           for (int b = a + 1; b < capture_lane.size(); b++)
             if (capture_lane[a] == 5 && capture_lane[b] == 5 && capture_payload[a] == capture_payload[b])
-              fail($sformatf("disable as a word is offered: lane 5 word 0x%031h sent twice", capture_payload[a]));
+              copies++;
+          if (copies > (capture_codes[a] == "6" ? 2 : 1))
+            fail($sformatf("disable as a word is offered: lane 5 word 0x%031h sent %0d times", capture_payload[a], copies));
+        end
       end
     ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
     traffic_mixed(50, 100);
