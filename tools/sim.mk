@@ -73,3 +73,24 @@ bench-checks-bad:
 	  fi; \
 	done; \
 	exit $$status
+
+# every run at further seeds, since sign-off runs each at its default seed only
+BENCH_SEEDS ?= 1 2 3 4
+BENCH_SEED_DIR := $(BUILD)/bench_seeds
+
+.PHONY: bench-seeds
+
+bench-seeds:
+	@mkdir -p $(BENCH_SEED_DIR)
+	@for seed in $(BENCH_SEEDS); do for run in $(BENCH_RUNS); do echo $$run $$seed; done; done | \
+	  xargs -P $(THREADS) -n 2 sh -c 'run=$$0; seed=$$1; extra=""; \
+	    if [ $$run = reset_together ]; then extra="$(BENCH_RANDOM_START)"; fi; \
+	    log=$(BENCH_SEED_DIR)/$$run.$$seed.log; \
+	    poppy sim $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --timescale 1ns/1ps --threads 1 $$extra \
+	      +test=$$run +seed=$$seed $(BENCH_PERIOD) > $$log 2>&1; \
+	    code=$$?; last=$$(grep -v -e "^- " -e "^poppy: " $$log | tail -n 1); \
+	    if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q "^ERROR: " $$log; then \
+	      echo "$$run seed $$seed: $$last"; exit 1; fi'; \
+	status=$$?; \
+	echo "bench at seeds $(BENCH_SEEDS): $$(ls $(BENCH_SEED_DIR)/*.log | wc -l) runs, status $$status"; \
+	exit $$status
