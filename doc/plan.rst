@@ -550,3 +550,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 67e53b3, the last change under ``rtl/``. The first pass to GDS and its whole sign-off run (r04) called for no further RTL change: the unread AHB inputs that the structure check reported are those that the interface leaves unused, and every other miss lay in the layout. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message quotes that reason.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 9d19c6b, with the RTL of the freeze. Run r09 built it from a clean checkout and signed it off with ``make signoff`` and the sign-off command's release bars. Its layout is that of runs r05 and r06, with the same checksums.
