@@ -94,3 +94,24 @@ bench-seeds:
 	status=$$?; \
 	echo "bench at seeds $(BENCH_SEEDS): $$(ls $(BENCH_SEED_DIR)/*.log | wc -l) runs, status $$status"; \
 	exit $$status
+
+# one run on rtl/ as it stands, for sign-off's deliberate faults: the log's
+# messages and verdict are printed, and the target fails with the run
+RUN ?= workload
+SEED ?=
+BENCH_ONE_DIR := $(BUILD)/bench_one
+
+.PHONY: bench-run
+
+bench-run:
+	@mkdir -p $(BENCH_ONE_DIR)
+	@extra=""; \
+	if [ $(RUN) = reset_together ]; then extra="$(BENCH_RANDOM_START)"; fi; \
+	log=$(BENCH_ONE_DIR)/$(RUN).log; \
+	poppy sim $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) $$extra \
+	  +test=$(RUN) $(if $(SEED),+seed=$(SEED)) $(BENCH_PERIOD) > $$log 2>&1; \
+	code=$$?; \
+	grep -e '^ERROR: ' -e 'BENCH ' $$log | head -n 5; \
+	last=$$(grep -v -e '^- ' -e '^poppy: ' $$log | tail -n 1); \
+	if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q '^ERROR: ' $$log; then \
+	  echo "run $(RUN): failed"; exit 1; fi
