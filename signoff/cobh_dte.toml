@@ -75,3 +75,42 @@ top = "cobh_dte_tb"
 files = ["tb/dte_tb_pkg.sv", "tb/cobh_dte_tb.sv", "tb/dte_queue_checks.sv", "tb/dte_packer_checks.sv", "tb/dte_lane_checks.sv"]
 plusargs = ["+test=enable", "+test=workload", "+test=stall"]
 timescale = "1ns/1ps"
+
+# the bench's own checks, each failing on its deliberate fault in the simulator
+# bench, which builds the bound checkers in
+
+[[fault]]
+name = "filter_overflow_early"
+patch = "tests/faults/filter_overflow_early.patch"
+command = "make bench-run RUN=overflow"
+says = "without a cause"
+
+[[fault]]
+name = "lane_gate_open"
+patch = "tests/faults/lane_gate_open.patch"
+command = "make bench-run RUN=enable"
+says = "lane gate check: lane 5 clock still runs"
+
+[[fault]]
+name = "packer_empty_group"
+patch = "tests/faults/packer_empty_group.patch"
+command = "make bench-run RUN=workload"
+says = "packer check: empty record group"
+
+[[fault]]
+name = "packer_grant_without_word"
+patch = "tests/faults/packer_grant_without_word.patch"
+command = "make bench-run RUN=workload"
+says = "packer check: grant without an offered word"
+
+[[fault]]
+name = "queue_pop_empty"
+patch = "tests/faults/queue_pop_empty.patch"
+command = "make bench-run RUN=workload"
+says = "queue check: pop from an empty queue"
+
+[[fault]]
+name = "queue_push_full"
+patch = "tests/faults/queue_push_full.patch"
+command = "make bench-run RUN=stall"
+says = "queue check: push into a full queue"
