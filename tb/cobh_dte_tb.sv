@@ -2326,14 +2326,96 @@ module cobh_dte_tb;
       step();
   endtask
 
+  // lane 0 from its first access to set A, of value 1: A=1, B, A=1 for a restart in the middle, and
+  // A=1, A=1, A=0, A=1 for a restart on a used set
+  function automatic void restart_round(bit used_set, longint first, bit [11:0] pc);
+    schedule(0, first, 0, 3, pc, 32'h1000_0000, 64'd1);
+    if (!used_set) begin
+      schedule(0, first + 1, 1, 3, pc ^ 12'h001, 32'h1000_0008, random64() | 64'h1);
+      schedule(0, first + 2, 0, 3, pc, 32'h1000_0000, 64'd1);
+    end else begin
+      schedule(0, first + 1, 1, 3, pc, 32'h1000_0008, 64'd1);
+      schedule(0, first + 2, 0, 3, pc, 32'h1000_0000, 64'd0);
+      schedule(0, first + 5, 0, 3, pc, 32'h1000_0000, 64'd1);
+    end
+  endfunction
+
+  // a SYNC_INTERVAL write of 1 forces a sync word once a lane word has passed since the last one, and a
+  // write of 0 at the next quarter edge keeps it to one. The interface does not state how many edges the
+  // sync word takes to reach a lane, so each round is placed at eight offsets from the first write's data
+  // edge, and at any fixed delay in that window exactly one of them lands.
+  task automatic forced_restart_round(bit used_set, int offset, output longint first);
+    bit [11:0] pc;
+    longint    write_edge;
+    int        waited = 0;
+    pc = 12'(random64());
+
+    // two misses that take 1 out of set A; they do not fit one word, so a lane word closes
+    step();
+    schedule(0, edge_count + 2, 0, 3, pc, 32'h1000_0000, random64() | 64'h0101_0101_0101_0101);
+    schedule(0, edge_count + 3 + random_below(2), 0, 3, pc, 32'h1000_0000, random64() | 64'h0101_0101_0101_0101);
+    while ((lane_words_since_sync == 0 || script[0].size() != 0) && waited < 100) begin
+      step();
+      waited++;
+    end
+    if (lane_words_since_sync == 0)
+      fail("bench: no lane word since the last sync word, so the write cannot force one");
+
+    // the address phase ends one quarter cycle after the next quarter edge, the data phase one later
+    write_edge = quarter_at_or_after(edge_count + 1) + 8;
+    first = write_edge + offset;
+    restart_round(used_set, first, pc);
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDRESS_SYNC_INTERVAL, 1));
+    ahb_list.push_back(transfer(1, ADDRESS_SYNC_INTERVAL, 0));
+    ahb_run();
+    if (ahb_list[0].data_edge != write_edge)
+      fail($sformatf("bench: SYNC_INTERVAL written at edge %0d, planned %0d", ahb_list[0].data_edge, write_edge));
+    while (edge_count < first + 16)
+      step();
+  endtask
+
+  // a round lands when its first access misses, it and the next three are looked up, and a restart falls
+  // between it and the next one
+  function automatic void count_landings(longint starts [$], bit used_set [$], output int middle, output int used);
+    bit     restarted [longint];
+    bit     whole;
+    longint first;
+    middle = 0;
+    used = 0;
+    foreach (main[0].restart_numbers[k])
+      restarted[main[0].restart_numbers[k]] = 1;
+    foreach (starts[i]) begin
+      first = access_at(0, starts[i]);
+      whole = first >= 0;
+      for (int k = 0; k < 4 && whole; k++)
+        whole = first + k < logs[0].entry.size() && logs[0].entry[first + k].outcome == LOOKED_UP;
+      if (!whole || !restarted.exists(first + 1) || restarted.exists(first) || logs[0].entry[first].code != 3)
+        continue;
+      if (!used_set[i]) begin
+        middle++;
+        expect_code(0, starts[i] + 2, 3, "restart in the middle, last access");
+      end else begin
+        used++;
+        expect_code(0, starts[i] + 1, 3, "restart on a used set, restart access");
+        expect_code(0, starts[i] + 2, 1, "restart on a used set, value 0");
+        if (!restarted.exists(first + 2) && !restarted.exists(first + 3))
+          expect_code(0, starts[i] + 5, 2, "restart on a used set, value 1 again");
+      end
+    end
+  endfunction
+
   task automatic run_sequences();
     longint    t;
     longint    first;
-    longint    triple [$];
-    bit        restarted [longint];
+    longint    starts [$];
+    bit        used_set [$];
     bit [11:0] pc;
-    int        middle_landings = 0;
-    int        used_landings = 0;
+    int        middle_landings;
+    int        used_landings;
+    int        split_landings;
+    int        spread_middle;
+    int        spread_used;
     watchdog_edges = 40000;
     bring_up(0);
     ready_mode = READY_HIGH;
@@ -2377,63 +2459,51 @@ module cobh_dte_tb;
     check_looked_up(t, first, "first accesses to fresh sets");
     check_counters();
 
-    // restarts from frequent sync words, spread by lane 1's random words, land in rounds of A=1, B, A=1
-    // (even) and A=1, A=1, A=0, A=1 (odd); two misses first take 1 out of set A. The interval must exceed
-    // the number of enabled lanes, because every sync word adds one restart word per lane.
+    // forced sync words on lanes 0 and 1, with lane 1's words in between
     ahb_write(ADDRESS_CONTROL, 32'h0000_0301);
+    ahb_write(ADDRESS_SYNC_INTERVAL, 0);
+    traffic(1, KIND_MISSES, 6);
+    cycles(50);
+    for (int round = 0; round < 64; round++) begin
+      forced_restart_round(round % 2, (round / 2) % 8 - 2, t);
+      starts.push_back(t);
+      used_set.push_back(round % 2);
+    end
+    drain();
+    count_landings(starts, used_set, middle_landings, used_landings);
+    split_landings = main[0].split_restarts;
+    if (middle_landings < 3 || used_landings < 3)
+      fail($sformatf("bench: only %0d restarts landed in the middle and %0d on a used set", middle_landings,
+                     used_landings));
+    if (split_landings < 3)
+      fail($sformatf("only %0d restarts fell between two accesses to one set in consecutive cycles", split_landings));
+
+    // frequent sync words, spread by lane 1's random words, in the same rounds. The interval must exceed
+    // the number of enabled lanes, because every sync word adds one restart word per lane.
     ahb_write(ADDRESS_SYNC_INTERVAL, 3);
     traffic(1, KIND_MISSES, 6);
     cycles(50);
+    starts.delete();
+    used_set.delete();
     step();
     t = edge_count + 2;
     for (int i = 0; i < 400; i++) begin
       pc = 12'(random64());
       schedule(0, t, 0, 3, pc, 32'h1000_0000, random64() | 64'h100);
       schedule(0, t + 1 + random_below(2), 0, 3, pc, 32'h1000_0000, random64() | 64'h100);
-      schedule(0, t + 4, 0, 3, pc, 32'h1000_0000, 64'd1);
-      if (i % 2 == 0) begin
-        schedule(0, t + 5, 1, 3, pc ^ 12'h001, 32'h1000_0008, random64() | 64'h1);
-        schedule(0, t + 6, 0, 3, pc, 32'h1000_0000, 64'd1);
-      end else begin
-        schedule(0, t + 5, 1, 3, pc, 32'h1000_0008, 64'd1);
-        schedule(0, t + 6, 0, 3, pc, 32'h1000_0000, 64'd0);
-        schedule(0, t + 9, 0, 3, pc, 32'h1000_0000, 64'd1);
-      end
-      triple.push_back(t + 4);
+      restart_round(i % 2, t + 4, pc);
+      starts.push_back(t + 4);
+      used_set.push_back(i % 2);
       t += 11 + random_below(12);
     end
     while (edge_count < t + 2)
       step();
     drain();
-    foreach (main[0].restart_numbers[k])
-      restarted[main[0].restart_numbers[k]] = 1;
-    foreach (triple[i]) begin
-      bit whole;
-      first = access_at(0, triple[i]);
-      whole = first >= 0;
-      for (int k = 0; k < 4 && whole; k++)
-        whole = first + k < logs[0].entry.size() && logs[0].entry[first + k].outcome == LOOKED_UP;
-      if (!whole || !restarted.exists(first + 1) || restarted.exists(first) || logs[0].entry[first].code != 3)
-        continue;
-      if (i % 2 == 0) begin
-        middle_landings++;
-        expect_code(0, triple[i] + 2, 3, "restart in the middle, last access");
-      end else begin
-        used_landings++;
-        expect_code(0, triple[i] + 1, 3, "restart on a used set, restart access");
-        expect_code(0, triple[i] + 2, 1, "restart on a used set, value 0");
-        if (!restarted.exists(first + 2) && !restarted.exists(first + 3))
-          expect_code(0, triple[i] + 5, 2, "restart on a used set, value 1 again");
-      end
-    end
-    $display("sequences: %0d restarts in the middle, %0d restarts on a used set, %0d between two accesses to one set in consecutive cycles",
-             middle_landings, used_landings, main[0].split_restarts);
-    if (middle_landings < 3 || used_landings < 3)
-      fail($sformatf("bench: only %0d restarts landed in the middle and %0d on a used set", middle_landings,
-                     used_landings));
-    if (main[0].split_restarts < 3)
-      fail($sformatf("only %0d restarts fell between two accesses to one set in consecutive cycles",
-                     main[0].split_restarts));
+    count_landings(starts, used_set, spread_middle, spread_used);
+    $display("sequences: forced sync words: %0d restarts in the middle, %0d on a used set, %0d between two accesses to one set in consecutive cycles",
+             middle_landings, used_landings, split_landings);
+    $display("sequences: frequent sync words: %0d restarts in the middle, %0d on a used set, %0d between two accesses to one set in consecutive cycles",
+             spread_middle, spread_used, main[0].split_restarts - split_landings);
     traffic(1, KIND_MIXED, 0);
 
     // same-set hazards on every lane
