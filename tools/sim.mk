@@ -95,6 +95,12 @@ bench-seeds:
 	echo "bench at seeds $(BENCH_SEEDS): $$(ls $(BENCH_SEED_DIR)/*.log | wc -l) runs, status $$status"; \
 	exit $$status
 
+# seeds 5 to 10, for make signoff only, to keep CI short
+.PHONY: bench-seeds-more
+
+bench-seeds-more:
+	@$(MAKE) --no-print-directory bench-seeds BENCH_SEEDS="5 6 7 8 9 10" BENCH_SEED_DIR=$(BUILD)/bench_seeds_more
+
 # one run on rtl/ as it stands, for sign-off's deliberate faults: the log's
 # messages and verdict are printed, and the target fails with the run
 RUN ?= workload
