@@ -51,7 +51,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) clock-report clock-report-bad || status=1; \
 	$(MAKE) plan-check plan-check-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad || status=1; \
-	$(MAKE) bench bench-checks-bad bench-seeds || status=1; \
+	$(MAKE) bench bench-checks-bad bench-seeds bench-seeds-more || status=1; \
 	exit $$status
 
 # hand-off to the cluster: GDS, abstract, netlist, SPEF, constraints and timing
