@@ -81,7 +81,7 @@ The plan was reviewed before design work by working concrete cases through it, i
      - After a restart, the U and W bypass registers could supply values written before it.
      - high
      - The restart rides as a flag on an ordered slot through H, clears the flops at C, and cancels the older write held in W.
-     - dictionary model; bench run ``sequences`` (restart in the middle, restart on a used set)
+     - dictionary model; bench run ``sequences`` (restart in the middle, restart on a used set, each placed at a known edge), which two deliberate faults of this kind fail (``make bench-checks-bad``), run r10
    * - S3
      - After a disable, the lane clock gate could close with a lone access in H or R, holding its record until the next enable.
      - medium
@@ -130,8 +130,8 @@ The plan was reviewed before design work by working concrete cases through it, i
    * - T8
      - At seeds other than the default, four bench runs failed: decoders that resumed on a word that a trace reset then lost, a sync interval checked from a sync word made before an enable, two legal restart-only words taken for a word sent twice, and a sync word after a trace reset that a debug reset one edge later did not suppress.
      - medium
-     - None in the design, which met the interface specification in each case. The bench's decoders resume again when a trace reset ends, an interval is checked only from a sync word made after the last change, a restart-only word may come twice, and that sync word is optional. ``sequences`` at seed 10 still fails the bench's own check on where restarts landed, not investigated.
-     - ``make bench-seeds`` (every run at seeds 1 to 4), run r08
+     - None in the design, which met the interface specification in each case. The bench's decoders resume again when a trace reset ends, an interval is checked only from a sync word made after the last change, a restart-only word may come twice, and that sync word is optional. ``sequences`` at seed 10 failed its own check on where restarts landed, a bench fault as well: under its own output stalls the landings were left to chance. Its restarts are now placed by sync words that a ``SYNC_INTERVAL`` write forces at a known edge.
+     - ``make bench-seeds`` (every run at seeds 1 to 4) and ``make bench-seeds-more`` (seeds 5 to 10), runs r08 and r10
    * - P1
      - The kit's abstract of ``fakeregfile_128x64`` starts its 96 nm M4 supply stripes 24 nm east of the pin column, where wide M4 needs 72 nm to other metal. 150 of the 210 pins stand beside a stripe, so every wire that lands on one breaks the spacing rule, and the router's patches there shorted signals to the supplies (run r04: 2,191 router markers, 7 LVS shorts).
      - high
