@@ -114,3 +114,15 @@ name = "queue_push_full"
 patch = "tests/faults/queue_push_full.patch"
 command = "make bench-run RUN=stall"
 says = "queue check: push into a full queue"
+
+[[fault]]
+name = "restart_keeps_w"
+patch = "tests/faults/restart_keeps_w.patch"
+command = "make bench-run RUN=sequences"
+says = "expected miss mask 0x01 xor 0x0000000000000001, seen hit in way 1"
+
+[[fault]]
+name = "restart_slot_from_u"
+patch = "tests/faults/restart_slot_from_u.patch"
+command = "make bench-run RUN=sequences"
+says = "expected miss mask 0x01 xor 0x0000000000000001, seen hit in way 1"
