@@ -235,6 +235,8 @@ A lane looks up one traced access per ``core_clk`` cycle. Its records leave the 
 
 While the output is stalled, a lane holds, beyond its skid: one word waiting for the arbiter, its open word, one group in the formatter and the groups of four accesses in its record queue. The output stage holds 130 words: 128 in the trace FIFO and two in the trace port registers.
 
+Tracing can be disabled while accesses wait in the skid. Each of them was traced when it was accepted, so it is still looked up in its turn and gives its hit or miss record, with the counts that were pending when it entered the skid. The drop count held at the disable stands for the traced accesses dropped after the last of them, and the filter count for the filtered accesses after it. Accesses accepted after the disable add to neither. The held counts are sent without an access, as a group alone, in the first cycle in which the skid is empty, and the lane closes its open word only after that group. When the lane's tracing is enabled again before the held counts have left, for example while the output is still stalled, the accesses in the skid are still looked up ahead of the restart, but the held counts are discarded and the restart's access number accounts for the accesses that they stood for.
+
 Trace port
 ----------
 
