@@ -2263,6 +2263,276 @@ module cobh_dte_tb;
     check_counters();
   endtask
 
+  // one lane fills the output stage with a miss per word, so that each other lane has two words, the
+  // formatter's group and the queue's groups ahead of its skid. Each of those lanes then gets the misses of
+  // its case, and tracing is disabled while its skid holds the last of them.
+  typedef struct {
+    int held;
+    int drops;
+    bit filtered;
+  } skid_case_t;
+
+  localparam int DISABLE_WHOLE = 0;
+  localparam int DISABLE_CORES = 1;
+  localparam int DISABLE_DRAINING = 2;
+  localparam int DISABLE_EARLY = 3;
+
+  task automatic disable_skid_round(int round, int kind, skid_case_t cases [$]);
+    string      label;
+    int         ahead;
+    int         filler;
+    int         longest;
+    bit [7:0]   disabled;
+    bit [4:0]   high;
+    bit [11:0]  pc [8];
+    skid_case_t lane_case [8];
+    int         traced_count [8];
+    longint     traced [8][$];
+    int         loads [8];
+    bit [63:0]  kept_value [8];
+    longint     drops_before [8];
+    longint     filters_before [8];
+    longint     restarts_before [8];
+    longint     first_restart;
+    longint     start;
+    longint     disable_at;
+    longint     release_at;
+    int         release_wait;
+    longint     post_edge;
+    longint     j;
+    int         looked_up;
+    int         words;
+    int         last_word;
+    int         count_nibbles;
+    bit         apart;
+    string      shape;
+    bit [63:0]  value;
+
+    ahead = 3 + QUEUE_RECORDS;
+    filler = round % 7;
+    if (filler >= 5)
+      filler++;
+    disabled = 8'hFF;
+    if (kind != DISABLE_WHOLE) begin
+      disabled = 8'(random64()) | 8'h20;
+      disabled[filler] = 0;
+    end
+    case (kind)
+      DISABLE_WHOLE: label = "TRACE_ENABLE";
+      DISABLE_CORES: label = "CORE_ENABLE";
+      DISABLE_DRAINING: label = "CORE_ENABLE as the stall ends";
+      default: label = "CORE_ENABLE, enabled again during the stall";
+    endcase
+    label = $sformatf("disable with a held skid, round %0d (%s)", round, label);
+
+    // each round uses a set of its own, so that every miss takes a whole word
+    for (int lane = 0; lane < 8; lane++) begin
+      high = 5'(random_below(32));
+      pc[lane] = {high, 7'(round) ^ {2'b11, high}};
+      drops_before[lane] = main[lane].recorded_drops;
+      filters_before[lane] = main[lane].recorded_filters;
+      restarts_before[lane] = main[lane].restarts;
+      loads[lane] = 0;
+    end
+
+    // fill the output stage
+    capture_start();
+    ready_mode = READY_LOW;
+    step();
+    start = edge_count + 3;
+    schedule_misses(filler, pc[filler], start, OUTPUT_WORDS + 2, 3);
+    while (edge_count < start + 3 * (OUTPUT_WORDS + 2) + 30)
+      step();
+
+    // skid bursts
+    start = edge_count + 4;
+    longest = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane == filler)
+        continue;
+      lane_case[lane] = cases[(lane + round) % cases.size()];
+      traced_count[lane] = ahead + lane_case[lane].held + lane_case[lane].drops;
+      if (traced_count[lane] > longest)
+        longest = traced_count[lane];
+      for (int i = 0; i < traced_count[lane]; i++) begin
+        burst_value++;
+        value = {8{8'(burst_value % 255 + 1)}};
+        if (lane_case[lane].filtered) begin
+          schedule(lane, start + 3 * i - 1, 0, 2'd3, pc[lane] ^ 12'h040, 32'h1000_0000, random64());
+          loads[lane]++;
+        end
+        schedule(lane, start + 3 * i, 1, 2'd3, pc[lane], 32'h1000_0000, value);
+        if (i == ahead + lane_case[lane].held - 1)
+          kept_value[lane] = value;
+      end
+    end
+    j = start + 3 * longest + 6 + random_below(24);
+    while (edge_count < j)
+      step();
+    for (int lane = 0; lane < 8; lane++)
+      if (lane != filler)
+        for (int i = 0; i < traced_count[lane]; i++) begin
+          j = access_at(lane, start + 3 * i);
+          if (j < 0)
+            fail($sformatf("bench: %s: lane %0d access at edge %0d was not driven", label, lane, start + 3 * i));
+          else
+            traced[lane].push_back(j);
+        end
+
+    // disable while the skids are full, or with the stall ending around the write, then in some lanes
+    // accesses that are not traced
+    release_at = NEVER;
+    release_wait = kind == DISABLE_DRAINING ? random_below(14) : -1;
+    fork
+      ahb_write(ADDRESS_CONTROL, kind == DISABLE_WHOLE ? 32'h0000_FF00 : {16'd0, ~disabled, 8'd1});
+      if (release_wait >= 0) begin
+        cycles(release_wait);
+        ready_mode = READY_HIGH;
+        release_at = edge_count;
+      end
+    join
+    disable_at = last_write_edge;
+    j = edge_count > disable_at + 2 ? edge_count : disable_at + 2;
+    for (int lane = 0; lane < 8; lane++)
+      if (disabled[lane] && lane != filler)
+        for (int i = random_below(4); i > 0; i--)
+          schedule(lane, j + 3 * i, 1, 2'd3, pc[lane] ^ 12'h100, 32'h1000_0000, random64());
+    cycles(16 + random_below(32));
+
+    // with the stall still on, the restart waits behind the skid, and a traced access is lost to it
+    if (kind == DISABLE_EARLY) begin
+      ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
+      for (int lane = 0; lane < 8; lane++)
+        if (disabled[lane] && chance(50))
+          schedule(lane, last_write_edge + 4, 1, 2'd3, pc[lane], 32'h1000_0000, random64());
+      cycles(8 + random_below(32));
+    end
+    $display("%s: filler lane %0d, lanes %08b disabled at edge %0d%s, lane 5 fills its skid with %0d and drops %0d%s",
+             label, filler, disabled, disable_at,
+             release_at == NEVER ? "" : $sformatf(" with the stall ended at edge %0d", release_at),
+             lane_case[5].held, lane_case[5].drops, lane_case[5].filtered ? ", with filtered loads" : "");
+
+    // release, then every access before the disable must be accounted for
+    drain();
+    capture_on = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      bit restarted;
+      if (lane == filler)
+        continue;
+      restarted = kind == DISABLE_EARLY && disabled[lane];
+      looked_up = 0;
+      for (int k = 0; k < traced[lane].size(); k++)
+        looked_up += logs[lane].entry[traced[lane][k]].outcome == LOOKED_UP;
+      for (int k = 0; k < traced[lane].size(); k++)
+        if ((logs[lane].entry[traced[lane][k]].outcome == LOOKED_UP) != (k < ahead + lane_case[lane].held)) begin
+          fail($sformatf("%s: lane %0d looked up %0d of its %0d misses, expected the first %0d (%0d ahead of the skid, %0d in it)",
+                         label, lane, looked_up, traced[lane].size(), ahead + lane_case[lane].held, ahead,
+                         lane_case[lane].held));
+          break;
+        end
+      if (restarted) begin
+        if (main[lane].recorded_drops != drops_before[lane])
+          fail($sformatf("%s: lane %0d sent %0d drops, expected none since its restart accounts for them", label,
+                         lane, main[lane].recorded_drops - drops_before[lane]));
+        if (main[lane].recorded_filters - filters_before[lane] != loads[lane] - (lane_case[lane].filtered ? lane_case[lane].drops : 0))
+          fail($sformatf("%s: lane %0d sent %0d filtered, expected %0d", label, lane,
+                         main[lane].recorded_filters - filters_before[lane],
+                         loads[lane] - (lane_case[lane].filtered ? lane_case[lane].drops : 0)));
+        continue;
+      end
+      if (main[lane].recorded_drops - drops_before[lane] != lane_case[lane].drops || main[lane].pending_drops != lane_case[lane].drops)
+        fail($sformatf("%s: lane %0d sent %0d drops, %0d of them after its last lookup, expected %0d after it", label,
+                       lane, main[lane].recorded_drops - drops_before[lane], main[lane].pending_drops,
+                       lane_case[lane].drops));
+      if (main[lane].recorded_filters - filters_before[lane] != loads[lane])
+        fail($sformatf("%s: lane %0d sent %0d filtered, expected %0d", label, lane,
+                       main[lane].recorded_filters - filters_before[lane], loads[lane]));
+      if (main[lane].restarts != restarts_before[lane])
+        fail($sformatf("%s: lane %0d sent a restart before it was enabled again", label, lane));
+
+      // one group per word; the held counts join the last miss when they fit
+      count_nibbles = 0;
+      if (lane_case[lane].drops > 0)
+        count_nibbles = lane_case[lane].filtered ? 10 : 5;
+      apart = count_nibbles > 0 && 19 + (lane_case[lane].filtered ? 5 : 0) + count_nibbles > 31;
+      words = 0;
+      last_word = -1;
+      foreach (capture_lane[i])
+        if (capture_lane[i] == lane) begin
+          words++;
+          last_word = i;
+        end
+      if (lane_case[lane].drops == 0)
+        shape = lane_case[lane].filtered ? "5 3" : "3";
+      else
+        shape = lane_case[lane].filtered ? "4 5" : "3 4";
+      if (words != ahead + lane_case[lane].held + apart)
+        fail($sformatf("%s: lane %0d sent %0d words, expected %0d", label, lane, words,
+                       ahead + lane_case[lane].held + apart));
+      else if (capture_codes[last_word] != shape)
+        fail($sformatf("%s: lane %0d last word holds records %s, expected %s", label, lane, capture_codes[last_word],
+                       shape));
+    end
+
+    // enable again; the first miss repeats the last value looked up before the disable
+    if (kind != DISABLE_EARLY)
+      ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
+    step();
+    post_edge = edge_count + 8;
+    for (int lane = 0; lane < 8; lane++) begin
+      schedule(lane, post_edge, 1, 2'd3, pc[lane], 32'h1000_0000, lane == filler ? random64() : kept_value[lane]);
+      schedule_misses(lane, pc[lane] ^ 12'h200, post_edge + 3, 2, 3);
+    end
+    drain();
+    for (int lane = 0; lane < 8; lane++) begin
+      j = access_at(lane, post_edge);
+      if (j < 0) begin
+        fail($sformatf("bench: %s has no lane %0d access at edge %0d", label, lane, post_edge));
+        continue;
+      end
+      for (int i = 0; i < 3; i++)
+        if (logs[lane].entry[j + i].outcome != LOOKED_UP)
+          fail($sformatf("%s: lane %0d access %0d after the enable has no record", label, lane, j + i));
+      if (!disabled[lane]) begin
+        if (main[lane].restarts != restarts_before[lane])
+          fail($sformatf("%s: lane %0d stayed enabled but sent %0d restart records", label, lane,
+                         main[lane].restarts - restarts_before[lane]));
+        continue;
+      end
+      if (main[lane].restarts == restarts_before[lane]) begin
+        fail($sformatf("%s: lane %0d sent no restart record after it was enabled again", label, lane));
+        continue;
+      end
+      first_restart = main[lane].restart_numbers[main[lane].restart_numbers.size() - (main[lane].restarts - restarts_before[lane])];
+      if (first_restart != j)
+        fail($sformatf("%s: lane %0d restart names access %0d, expected %0d, the first after the enable", label, lane,
+                       first_restart, j));
+      else if (lane != filler)
+        expect_code(lane, post_edge, 3, label);
+    end
+  endtask
+
+  task automatic run_disable_skid();
+    skid_case_t cases [$];
+    bring_up(0);
+    ahb_write(ADDRESS_FILTER, 32'h20);
+    drain();
+
+    // skid entries held at the disable, then a full skid with drops, and with filter counts
+    for (int held = 1; held <= SKID_DEPTH; held++)
+      cases.push_back('{held, 0, 0});
+    cases.push_back('{SKID_DEPTH, 1, 0});
+    cases.push_back('{SKID_DEPTH, 2 + random_below(7), 0});
+    cases.push_back('{SKID_DEPTH, 1 + random_below(6), 1});
+    watchdog_edges = edge_count + 1500 * 4 * cases.size() + 2000;
+
+    // lane 5 meets every case under each kind of disable
+    for (int kind = DISABLE_WHOLE; kind <= DISABLE_EARLY; kind++)
+      for (int r = 0; r < cases.size(); r++)
+        disable_skid_round(kind * cases.size() + r, kind, cases);
+    check_counters();
+  endtask
+
   task automatic fresh_set_round(int shift);
     bit [63:0] first;
     bit [63:0] second;
@@ -3009,6 +3279,7 @@ module cobh_dte_tb;
       "overflow": run_overflow();
       "filters": run_filters();
       "enable": run_enable();
+      "disable_skid": run_disable_skid();
       "sequences": run_sequences();
       "resets": run_resets();
       "reset_together": run_reset_together();
