@@ -64,6 +64,7 @@
       "+test=overflow",
       "+test=filters",
       "+test=enable",
+      "+test=disable_skid",
       "+test=sequences",
       "+test=resets",
       "+test=reset_together",
