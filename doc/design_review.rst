@@ -1,7 +1,7 @@
 Cobh-DTE design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T8, and those found by the layout runs P1. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
+The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T9, and those found by the layout runs P1. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,11 @@ The plan was reviewed before design work by working concrete cases through it, i
      - medium
      - None in the design, which met the interface specification in each case. The bench's decoders resume again when a trace reset ends, an interval is checked only from a sync word made after the last change, a restart-only word may come twice, and that sync word is optional. ``sequences`` at seed 10 failed its own check on where restarts landed, a bench fault as well: under its own output stalls the landings were left to chance. Its restarts are now placed by sync words that a ``SYNC_INTERVAL`` write forces at a known edge.
      - ``make bench-seeds`` (every run at seeds 1 to 4) and ``make bench-seeds-more`` (seeds 5 to 10), runs r08 and r10
+   * - T9
+     - A mutant that holds the skid's empty flag at 1 in the ingress's pending flag survived (lane 5, run r08), and no run disabled a lane while its skid held accesses behind a stalled output.
+     - low
+     - None needed in the design. An access waits in the skid only after the dictionary could not take it, which happens only while H, R or the record queue holds a slot, and that slot is still in the dictionary or the queue in the next cycle. The dictionary's or the queue's busy term is therefore high whenever the skid holds an access, and both stand beside the pending flag in the lane clock gate's enable and in the packer's idle condition, so the mutant is equivalent. The interface specification now states the outcome of accesses held in the skid at a disable (section "Flow control and drops").
+     - bench run ``disable_skid``, which disables lanes by ``TRACE_ENABLE`` and by ``CORE_ENABLE`` while their skids hold misses, with and without drops and filter counts, and enables them again after or before the stall ends; ``make bench-checks-bad`` (a skid that issues only while tracing is enabled, and a held drop count cleared at a disable, both fail it). The mutant passes it.
    * - P1
      - The kit's abstract of ``fakeregfile_128x64`` starts its 96 nm M4 supply stripes 24 nm east of the pin column, where wide M4 needs 72 nm to other metal. 150 of the 210 pins stand beside a stripe, so every wire that lands on one breaks the spacing rule, and the router's patches there shorted signals to the supplies (run r04: 2,191 router markers, 7 LVS shorts).
      - high
