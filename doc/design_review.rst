@@ -116,7 +116,7 @@ The plan was reviewed before design work by working concrete cases through it, i
      - Four assertions in the record queue and the packer (push into a full queue, pop from an empty one, a grant without an offered word, an empty record group) fired in a run from a random start state before reset had reached them, and were removed from the RTL at the freeze.
      - low
      - The four checks stand in the bench as checkers bound to ``dte_queue`` and ``dte_packer``, armed only after their domain's reset has been seen high and then low, and they fail the run with a named error. Sign-off's design rule keeps a bench that reaches inside the design out of its bench and gatesim checks, so the bound checks run in an extra bench, which sign-off's coverage check builds on the RTL with its hierarchy, and in the simulator bench. The netlists of gatesim and of the mutant check are flat, so the checks have nothing to bind to there.
-     - ``make bench`` (all 11 runs); sign-off's coverage check (runs ``enable``, ``workload`` and ``stall`` of the extra bench); ``make bench-checks-bad``, one deliberate fault for each check
+     - ``make bench`` (every run); sign-off's coverage check (runs ``enable``, ``workload`` and ``stall`` of the extra bench); ``make bench-checks-bad``, one deliberate fault for each check
    * - T6
      - A mutant that inverts one PC bit of the filter stage (``f_pc``) survived every run.
      - none
