@@ -36,7 +36,7 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/6_place.odb
 	$(SIGNOFF) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
 
-ci: model-test signoff-function place equivalence equivalence-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad bench-checks-bad bench-seeds
+ci: model-test signoff-function place equivalence equivalence-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad bench-checks-bad bench-seeds skid-proof skid-proof-bad
 
 # the whole sign-off from a clean checkout to GDS, then the project's own checks on the final
 # layout; every step runs, and any failure fails the target. RECORD=--record renews
@@ -51,7 +51,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) clock-report clock-report-bad || status=1; \
 	$(MAKE) plan-check plan-check-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad || status=1; \
-	$(MAKE) bench bench-checks-bad bench-seeds bench-seeds-more || status=1; \
+	$(MAKE) bench bench-checks-bad bench-seeds bench-seeds-more skid-proof skid-proof-bad || status=1; \
 	exit $$status
 
 # hand-off to the cluster: GDS, abstract, netlist, SPEF, constraints and timing
@@ -124,3 +124,53 @@ handoff-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(CLUSTER_FILES) cluster-r
 	@grep 'FAIL' $(HANDOFF_DIR)/check_bad.log | grep -v 'not faster' | head -n 3
 	@grep 'FAIL' $(HANDOFF_DIR)/check_bad.log | grep 'not faster' | head -n 2
 	@echo "fast views with slow delays and a cluster file without a divided clock and a phase fail as they must"
+
+# The skid's empty flag in the ingress's pending flag is covered by the
+# dictionary's and queue's busy terms: a k-induction proof at each accepted skid
+# depth, which must fail without the queue's term.
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_RTL := rtl/dte_pkg.sv rtl/dte_ingress.sv rtl/dte_dict.sv rtl/dte_queue.sv tests/formal/skid_busy.sv
+SKID_DEPTHS := 1 2 3 4
+
+define skid_proof_sby
+[options]
+mode prove
+depth 12
+
+[engines]
+smtbmc z3
+
+[script]
+read_slang --top skid_busy -G SKID_DEPTH=$(1) -G QUEUE_TERM=$(2) $(notdir $(FORMAL_RTL))
+prep -top skid_busy
+
+[files]
+$(foreach file,$(FORMAL_RTL),$(abspath $(file))
+)
+endef
+
+.PHONY: skid-proof skid-proof-bad
+skid-proof:
+	@mkdir -p $(FORMAL_DIR)
+	@status=0; \
+	for depth in $(SKID_DEPTHS); do \
+	  $(MAKE) --no-print-directory -s $(FORMAL_DIR)/skid_$$depth.sby SKID_PROOF_DEPTH=$$depth SKID_PROOF_QUEUE=1; \
+	  sby -f $(FORMAL_DIR)/skid_$$depth.sby > $(FORMAL_DIR)/skid_$$depth.log 2>&1; \
+	  if grep -q 'DONE (PASS' $(FORMAL_DIR)/skid_$$depth.log; then echo "skid depth $$depth: proved"; \
+	  else echo "skid depth $$depth: not proved"; tail -n 5 $(FORMAL_DIR)/skid_$$depth.log; status=1; fi; \
+	done; \
+	exit $$status
+
+skid-proof-bad:
+	@mkdir -p $(FORMAL_DIR)
+	@$(MAKE) --no-print-directory -s $(FORMAL_DIR)/skid_bad.sby SKID_PROOF_DEPTH=1 SKID_PROOF_QUEUE=0
+	@sby -f $(FORMAL_DIR)/skid_bad.sby > $(FORMAL_DIR)/skid_bad.log 2>&1; \
+	if grep -q 'DONE (FAIL' $(FORMAL_DIR)/skid_bad.log; then grep 'failed assertion' $(FORMAL_DIR)/skid_bad.log | head -n 1; \
+	  echo "without the queue's busy term the proof fails, as it must"; \
+	else echo "the proof did not fail without the queue's busy term"; tail -n 5 $(FORMAL_DIR)/skid_bad.log; exit 1; fi
+
+$(FORMAL_DIR)/%.sby: FORCE
+	$(file >$@,$(call skid_proof_sby,$(SKID_PROOF_DEPTH),$(SKID_PROOF_QUEUE)))
+
+.PHONY: FORCE
+FORCE:

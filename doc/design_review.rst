@@ -135,7 +135,7 @@ The plan was reviewed before design work by working concrete cases through it, i
    * - T9
      - A mutant that holds the skid's empty flag at 1 in the ingress's pending flag survived (lane 5, run r08), and no run disabled a lane while its skid held accesses behind a stalled output.
      - low
-     - None needed in the design. An access waits in the skid only after the dictionary could not take it, which happens only while H, R or the record queue holds a slot, and that slot is still in the dictionary or the queue in the next cycle. The dictionary's or the queue's busy term is therefore high whenever the skid holds an access, and both stand beside the pending flag in the lane clock gate's enable and in the packer's idle condition, so the mutant is equivalent. The interface specification now states the outcome of accesses held in the skid at a disable (section "Flow control and drops").
+     - None needed in the design. An access waits in the skid only after the dictionary could not take it, which happens only while H, R or the record queue holds a slot, and that slot is still in the dictionary or the queue in the next cycle. The dictionary's or the queue's busy term is therefore high whenever the skid holds an access, and both stand beside the pending flag in the lane clock gate's enable and in the packer's idle condition, so the mutant is equivalent. A k-induction proof of that invariant on the ingress, the dictionary and the record queue holds at skid depths 1 to 4, and fails without the queue's busy term (``make skid-proof`` and ``skid-proof-bad``). The interface specification now states the outcome of accesses held in the skid at a disable (section "Flow control and drops").
      - bench run ``disable_skid``, which disables lanes by ``TRACE_ENABLE`` and by ``CORE_ENABLE`` while their skids hold misses, with and without drops and filter counts, and enables them again after or before the stall ends; ``make bench-checks-bad`` (a skid that issues only while tracing is enabled, and a held drop count cleared at a disable, both fail it). The mutant passes it.
    * - P1
      - The kit's abstract of ``fakeregfile_128x64`` starts its 96 nm M4 supply stripes 24 nm east of the pin column, where wide M4 needs 72 nm to other metal. 150 of the 210 pins stand beside a stripe, so every wire that lands on one breaks the spacing rule, and the router's patches there shorted signals to the supplies (run r04: 2,191 router markers, 7 LVS shorts).
