@@ -126,3 +126,15 @@ name = "restart_slot_from_u"
 patch = "tests/faults/restart_slot_from_u.patch"
 command = "make bench-run RUN=sequences"
 says = "expected miss mask 0x01 xor 0x0000000000000001, seen hit in way 1"
+
+[[fault]]
+name = "skid_held_at_disable"
+patch = "tests/faults/skid_held_at_disable.patch"
+command = "make bench-run RUN=disable_skid"
+says = "are not accounted for"
+
+[[fault]]
+name = "drops_cleared_at_disable"
+patch = "tests/faults/drops_cleared_at_disable.patch"
+command = "make bench-run RUN=disable_skid"
+says = "are not accounted for"
