@@ -1532,8 +1532,10 @@ module cobh_dte_tb;
 
   // the sequences of each run
 
+  // no word can have been lost before any traffic, so the decoders count exactly from the start
   task automatic bring_up(bit [15:0] sync_interval);
     power_on(40, 40, 40);
+    decoders_fresh(1);
     cycles(8);
     configure(32'h0000_FF01, 32'h30, sync_interval);
     cycles(60);
@@ -2976,6 +2978,7 @@ module cobh_dte_tb;
     bit [11:0] unmapped [10];
     watchdog_edges = 30000;
     power_on(40, 40, 40);
+    decoders_fresh(1);
     cycles(8);
 
     // reset values
