@@ -3146,6 +3146,99 @@ module cobh_dte_tb;
     check_counters();
   endtask
 
+  // Every counter is loaded just below a carry boundary and then moved across it. The lanes' counters are
+  // loaded by the module that the simulator bench binds into each lane, the timestamp by AHB-Lite writes.
+  localparam int CARRY_HITS = 6;
+  localparam int CARRY_MISSES = 48;
+
+  task automatic preload_counters(int bit_index, output int distance [8][COUNTERS], output bit served);
+    bit [31:0] start;
+    for (int lane = 0; lane < 8; lane++)
+      for (int c = 0; c < COUNTERS; c++) begin
+        distance[lane][c] = 1 + random_below(bit_index == 1 ? 2 : 3);
+        start = 32'((64'd1 << bit_index) - 64'(distance[lane][c]));
+        preload_value[lane][c] = start;
+        preload_pending[lane][c] = 1;
+      end
+    cycles(2);
+    served = 1;
+    for (int lane = 0; lane < 8; lane++)
+      for (int c = 0; c < COUNTERS; c++)
+        served &= !preload_pending[lane][c];
+    if (!served) begin
+      fail("counter preloads not served: the preload module is not bound into the lanes");
+      return;
+    end
+    for (int lane = 0; lane < 8; lane++)
+      for (int c = 0; c < COUNTERS; c++)
+        main[lane].preload(c, preload_value[lane][c]);
+  endtask
+
+  // hits first, then misses into a stalled output until every lane drops
+  task automatic counter_round(int bit_index, output bit served);
+    int        distance [8][COUNTERS];
+    longint    from;
+    longint    moved;
+    bit [11:0] pc;
+    preload_counters(bit_index, distance, served);
+    if (!served)
+      return;
+    ready_mode = READY_LOW;
+    step();
+    from = edge_count + 2;
+    for (int lane = 0; lane < 8; lane++) begin
+      pc = miss_pc[lane] ^ 12'h001;
+      for (int i = 0; i < CARRY_HITS; i++)
+        schedule(lane, from + i, 0, 2'd3, pc, 32'h1000_0000, var_value[lane][0]);
+      schedule_misses(lane, miss_pc[lane], from + CARRY_HITS, CARRY_MISSES, 1);
+    end
+    cycles(CARRY_HITS + CARRY_MISSES + 4);
+    drain();
+    for (int lane = 0; lane < 8; lane++)
+      for (int c = 0; c < COUNTERS; c++) begin
+        moved = main[lane].count_of(c) - main[lane].preload_from[c];
+        if (moved < distance[lane][c])
+          fail($sformatf("bench: lane %0d %s moved by %0d, short of the %0d that carry into bit %0d", lane,
+                         counter_name(c), moved, distance[lane][c], bit_index));
+      end
+    check_counters();
+  endtask
+
+  // the high-low-high read comes at least one increment after the carry
+  task automatic timestamp_carry(int bit_index);
+    bit [63:0] start;
+    int        distance;
+    longint    loaded;
+    distance = 1 + random_below(bit_index == 1 ? 2 : 3);
+    start = (bit_index == 64 ? 64'd0 : 64'd1 << bit_index) - 64'(distance);
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDRESS_TIMESTAMP_HIGH, start[63:32]));
+    ahb_list.push_back(transfer(1, ADDRESS_TIMESTAMP_LOW, start[31:0]));
+    ahb_run();
+    loaded = ahb_list[1].data_edge;
+    if (!ts_known || ts_slack_low != 0 || ts_slack_high != 0)
+      fail($sformatf("bench: timestamp not known exactly after loading 0x%016h", start));
+    cycles(4 * (distance + 1 + random_below(3)));
+    ahb_list.delete();
+    ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_HIGH));
+    ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_LOW));
+    ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_HIGH));
+    ahb_run();
+    if (quarters_between(loaded, ahb_list[0].address_edge - 1) <= distance)
+      fail($sformatf("bench: timestamp read before its carry into bit %0d", bit_index));
+  endtask
+
+  task automatic run_counters();
+    bit served = 1;
+    watchdog_edges = 60000;
+    bring_up(0);
+    drain();
+    for (int k = 1; k <= 64; k++)
+      timestamp_carry(k);
+    for (int k = 1; k <= 32 && served; k++)
+      counter_round(k, served);
+  endtask
+
   // lane 0 alone, output never stalled
   task automatic run_issue_rate();
     longint from;
@@ -3288,6 +3381,7 @@ module cobh_dte_tb;
       "reset_together": run_reset_together();
       "div_sync": run_div_sync();
       "ahb": run_ahb();
+      "counters": run_counters();
       "issue_rate": run_issue_rate();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

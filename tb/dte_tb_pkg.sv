@@ -19,6 +19,26 @@ package dte_tb_pkg;
   localparam byte COUNTED = 8'd2;
   localparam byte SKIPPED = 8'd3;
 
+  // lane counters as read over AHB-Lite, by word offset
+  localparam int COUNTER_TRACED = 0;
+  localparam int COUNTER_HITS = 1;
+  localparam int COUNTER_DROPS = 2;
+  localparam int COUNTERS = 3;
+
+  function automatic string counter_name(int counter);
+    case (counter)
+      COUNTER_TRACED: return "TRACED";
+      COUNTER_HITS: return "HITS";
+      default: return "DROPS";
+    endcase
+  endfunction
+
+  // Preload requests for the counter registers. A module bound into each lane
+  // serves its own lane's requests and clears them, and only the simulator
+  // bench binds it, so a request that stays pending means that it is absent.
+  bit        preload_pending [LANES][COUNTERS];
+  bit [31:0] preload_value [LANES][COUNTERS];
+
   int error_count = 0;
   string first_error = "";
 
@@ -286,6 +306,9 @@ package dte_tb_pkg;
     longint    full_filter_records;
     bit        restart_due;
     longint    restart_numbers [$];
+    bit        preloaded [COUNTERS];
+    bit [31:0] preload_start [COUNTERS];
+    longint    preload_from [COUNTERS];
     class_tally tally;
 
     function new(string name, int lane, access_log log, bit strict);
@@ -316,6 +339,8 @@ package dte_tb_pkg;
       skipped_min = 0;
       skipped_max = 0;
       restart_due = 0;
+      for (int c = 0; c < COUNTERS; c++)
+        preloaded[c] = 0;
       clear_table();
     endfunction
 
@@ -338,6 +363,30 @@ package dte_tb_pkg;
     function void core_reset_begin(access_log next);
       epoch_pending = 1;
       next_log = next;
+      for (int c = 0; c < COUNTERS; c++)
+        preloaded[c] = 0;
+    endfunction
+
+    // events counted so far, exact only while no restart has lost drops
+    function longint count_of(int counter);
+      case (counter)
+        COUNTER_TRACED: return lookups;
+        COUNTER_HITS: return hit_count;
+        default: return recorded_drops + skipped_min;
+      endcase
+    endfunction
+
+    // the register was loaded with value, and counts on from there
+    function void preload(int counter, bit [31:0] value);
+      if (!active || epoch_pending || lost || skipped_min != skipped_max)
+        fail($sformatf("bench: %s %s preloaded while its count is not known exactly", name, counter_name(counter)));
+      preloaded[counter] = 1;
+      preload_start[counter] = value;
+      preload_from[counter] = count_of(counter);
+    endfunction
+
+    function bit [31:0] counter_base(int counter);
+      return preloaded[counter] ? preload_start[counter] - 32'(preload_from[counter]) : 32'd0;
     endfunction
 
     function string describe(longint number);
@@ -537,11 +586,35 @@ package dte_tb_pkg;
                        name, pointer, log.entry.size() - 1, pending_drops, pending_filters, tally.traced));
     endfunction
 
-    function void check_counters(longint traced, longint hits, longint drops);
+    function void check_counters(bit [31:0] traced_read, bit [31:0] hits_read, bit [31:0] drops_read);
       access_log counted;
       longint traced_min;
       longint traced_max;
       longint filtered_max;
+      longint traced;
+      longint hits;
+      longint drops;
+      longint since;
+      bit     exact;
+      bit [31:0] expected;
+      bit [31:0] seen [COUNTERS];
+      seen = '{traced_read, hits_read, drops_read};
+
+      // preloaded counters first, each against its start value plus the events since
+      exact = !(epoch_pending || lost || !active);
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (!exact || !preloaded[c] || (c == COUNTER_DROPS && skipped_min != skipped_max))
+          continue;
+        since = count_of(c) - preload_from[c];
+        expected = preload_start[c] + 32'(since);
+        if (seen[c] != expected)
+          fail($sformatf("%s: %s expected 0x%08h (0x%08h preloaded and %0d counted), seen 0x%08h", name, counter_name(c),
+                         expected, preload_start[c], since, seen[c]));
+      end
+      traced = 32'(traced_read - counter_base(COUNTER_TRACED));
+      hits = 32'(hits_read - counter_base(COUNTER_HITS));
+      drops = 32'(drops_read - counter_base(COUNTER_DROPS));
+
       counted = epoch_pending ? next_log : log;
       counted.count_classes(0, counted.entry.size(), traced_min, traced_max, filtered_max);
       if (traced + drops < traced_min || traced + drops > traced_max)
@@ -549,7 +622,7 @@ package dte_tb_pkg;
                        name, traced, drops, traced + drops, traced_min, traced_max));
       if (hits > traced)
         fail($sformatf("%s: HITS %0d above TRACED %0d", name, hits, traced));
-      if (epoch_pending || lost || !active)
+      if (!exact)
         return;
       if (traced != lookups)
         fail($sformatf("%s: TRACED expected %0d (hit and miss records), seen %0d", name, lookups, traced));
