@@ -3151,15 +3151,10 @@ module cobh_dte_tb;
   localparam int CARRY_HITS = 6;
   localparam int CARRY_MISSES = 48;
 
-  task automatic preload_counters(int bit_index, output int distance [8][COUNTERS], output bit served);
-    bit [31:0] start;
+  task automatic load_counters(output bit served);
     for (int lane = 0; lane < 8; lane++)
-      for (int c = 0; c < COUNTERS; c++) begin
-        distance[lane][c] = 1 + random_below(bit_index == 1 ? 2 : 3);
-        start = 32'((64'd1 << bit_index) - 64'(distance[lane][c]));
-        preload_value[lane][c] = start;
+      for (int c = 0; c < COUNTERS; c++)
         preload_pending[lane][c] = 1;
-      end
     cycles(2);
     served = 1;
     for (int lane = 0; lane < 8; lane++)
@@ -3180,7 +3175,12 @@ module cobh_dte_tb;
     longint    from;
     longint    moved;
     bit [11:0] pc;
-    preload_counters(bit_index, distance, served);
+    for (int lane = 0; lane < 8; lane++)
+      for (int c = 0; c < COUNTERS; c++) begin
+        distance[lane][c] = 1 + random_below(bit_index == 1 ? 2 : 3);
+        preload_value[lane][c] = 32'((64'd1 << bit_index) - 64'(distance[lane][c]));
+      end
+    load_counters(served);
     if (!served)
       return;
     ready_mode = READY_LOW;
@@ -3229,7 +3229,9 @@ module cobh_dte_tb;
   endtask
 
   task automatic run_counters();
-    bit served = 1;
+    bit        served = 1;
+    bit [31:0] value;
+    longint    at_edge;
     watchdog_edges = 60000;
     bring_up(0);
     drain();
@@ -3237,6 +3239,26 @@ module cobh_dte_tb;
       timestamp_carry(k);
     for (int k = 1; k <= 32 && served; k++)
       counter_round(k, served);
+    if (!served)
+      return;
+
+    // a core reset clears every bit
+    for (int lane = 0; lane < 8; lane++)
+      for (int c = 0; c < COUNTERS; c++)
+        preload_value[lane][c] = 32'hFFFF_FFFF;
+    load_counters(served);
+    core_reset_assert();
+    cycles(8);
+    core_reset_release();
+    cycles(4);
+    for (int lane = 0; lane < 8; lane++)
+      for (int c = 0; c < COUNTERS; c++) begin
+        ahb_read(12'h100 + 12'(16 * lane + 4 * c), value, at_edge);
+        if (value != 0)
+          fail($sformatf("lane %0d %s reads 0x%08h after a core reset", lane, counter_name(c), value));
+      end
+    drain();
+    check_counters();
   endtask
 
   // lane 0 alone, output never stalled
