@@ -3259,6 +3259,22 @@ module cobh_dte_tb;
       end
     drain();
     check_counters();
+
+    // and a debug reset every timestamp bit from 3 up; the low ones are within the model's slack
+    for (int pass = 0; pass < 2; pass++) begin
+      ahb_write(ADDRESS_TIMESTAMP_HIGH, pass == 0 ? 32'hFFFF_FFFF : 32'h0);
+      ahb_write(ADDRESS_TIMESTAMP_LOW, pass == 0 ? 32'hFFFF_FF00 : 32'h0000_00F8);
+      dbg_reset_assert();
+      cycles(16);
+      dbg_reset_release();
+      cycles(16);
+      ahb_list.delete();
+      ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_HIGH));
+      ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_LOW));
+      ahb_list.push_back(transfer(0, ADDRESS_TIMESTAMP_HIGH));
+      ahb_run();
+    end
+    drain();
   endtask
 
   // lane 0 alone, output never stalled
