@@ -68,12 +68,14 @@ from = ["core_rst_n", "trace_rst_n", "dbg_rst_n"]
 modes = ["func"]
 reason = "each reset is asynchronous at its pin and released through a two-stage synchronizer on its own clock"
 
-# The checks bound inside the queue, the packer and the lane clock gate reach
-# inside the design, which the main bench may not, so they run in this one.
+# The checks bound inside the queue, the packer and the lane clock gate, and
+# the counter preload of the counters run, reach inside the design, which the
+# main bench may not, so they run in this one.
 [[extra_bench]]
 top = "cobh_dte_tb"
-files = ["tb/dte_tb_pkg.sv", "tb/cobh_dte_tb.sv", "tb/dte_queue_checks.sv", "tb/dte_packer_checks.sv", "tb/dte_lane_checks.sv"]
-plusargs = ["+test=enable", "+test=workload", "+test=stall"]
+files = ["tb/dte_tb_pkg.sv", "tb/cobh_dte_tb.sv", "tb/dte_queue_checks.sv", "tb/dte_packer_checks.sv", "tb/dte_lane_checks.sv",
+         "tb/dte_counter_preload.sv"]
+plusargs = ["+test=enable", "+test=workload", "+test=stall", "+test=counters"]
 timescale = "1ns/1ps"
 
 # the bench's own checks, each failing on its deliberate fault in the simulator
@@ -138,3 +140,9 @@ name = "drops_cleared_at_disable"
 patch = "tests/faults/drops_cleared_at_disable.patch"
 command = "make bench-run RUN=disable_skid"
 says = "are not accounted for"
+
+[[fault]]
+name = "drop_counter_bit21"
+patch = "tests/faults/drop_counter_bit21.patch"
+command = "make bench-run RUN=counters"
+says = "lane 2: DROPS expected 0x002000"
