@@ -68,14 +68,14 @@ from = ["core_rst_n", "trace_rst_n", "dbg_rst_n"]
 modes = ["func"]
 reason = "each reset is asynchronous at its pin and released through a two-stage synchronizer on its own clock"
 
-# The checks bound inside the queue, the packer and the lane clock gate, and
-# the counter preload of the counters run, reach inside the design, which the
-# main bench may not, so they run in this one.
+# The checks bound inside the queue, the packer and the lane clock gate reach
+# inside the design, which the main bench may not, so they run in this one.
+# The mutant check runs this bench on flat netlists too, where the counters
+# run's preload has no lane to act in, so that run stays in the simulator bench.
 [[extra_bench]]
 top = "cobh_dte_tb"
-files = ["tb/dte_tb_pkg.sv", "tb/cobh_dte_tb.sv", "tb/dte_queue_checks.sv", "tb/dte_packer_checks.sv", "tb/dte_lane_checks.sv",
-         "tb/dte_counter_preload.sv"]
-plusargs = ["+test=enable", "+test=workload", "+test=stall", "+test=counters"]
+files = ["tb/dte_tb_pkg.sv", "tb/cobh_dte_tb.sv", "tb/dte_queue_checks.sv", "tb/dte_packer_checks.sv", "tb/dte_lane_checks.sv"]
+plusargs = ["+test=enable", "+test=workload", "+test=stall"]
 timescale = "1ns/1ps"
 
 # the bench's own checks, each failing on its deliberate fault in the simulator
