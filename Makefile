@@ -52,6 +52,7 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) plan-check plan-check-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad || status=1; \
 	$(MAKE) bench bench-checks-bad bench-seeds bench-seeds-more skid-proof skid-proof-bad || status=1; \
+	$(MAKE) drc-unsampled drc-unsampled-bad || status=1; \
 	exit $$status
 
 # hand-off to the cluster: GDS, abstract, netlist, SPEF, constraints and timing
@@ -174,3 +175,35 @@ $(FORMAL_DIR)/%.sby: FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# Windows that no draw of sign-off's sampled DRC reached (run r12): each is cut
+# from the final GDS as sign-off cuts its windows and run through the kit's
+# deck, and a rule that marks one of them must also mark a window that sign-off
+# drew and passed. The failing case adds M3 wires below the minimum width.
+DRC_UNSAMPLED ?= 1.7 1.8 2.6 2.7 2.9 2.10 2.11 6.7 6.8 6.9 6.10 6.11 10.6 10.7 10.8 10.9 10.10 10.11 14.6 14.8 14.10 18.9 18.11
+DRC_PASSED ?= 1.9 1.12 2.5 2.12 3.4 6.5 6.12 9.7 10.5 10.12 14.7 14.12 17.10 18.10
+DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+PYTHON_EXE ?= python3
+DRC_CUT_DIR := $(BUILD)/drc_unsampled
+
+define drc_windows
+	@rm -rf $(2) && mkdir -p $(2)
+	$(PYTHON_EXE) flow/drc_cut.py $(3) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(2) $(1) > $(2)/cut.log
+	@for window in $(1); do echo $$window; done | tr . _ | xargs -P $(THREADS) -I{} sh -c \
+	  'klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $(2))/window_{}.gds -rd report_file=$(abspath $(2))/window_{}.lyrdb > $(2)/window_{}.log 2>&1'
+endef
+
+.PHONY: drc-unsampled drc-unsampled-bad
+drc-unsampled:
+	$(call drc_windows,$(DRC_PASSED),$(DRC_CUT_DIR)/passed,)
+	$(call drc_windows,$(DRC_UNSAMPLED),$(DRC_CUT_DIR)/unsampled,)
+	$(PYTHON_EXE) flow/drc_compare.py --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
+	    --unchecked $(foreach window,$(DRC_UNSAMPLED),$(DRC_CUT_DIR)/unsampled/window_$(subst .,_,$(window)).lyrdb)
+
+drc-unsampled-bad: drc-unsampled
+	$(call drc_windows,$(firstword $(DRC_UNSAMPLED)),$(DRC_CUT_DIR)/bad,--defect)
+	@if $(PYTHON_EXE) flow/drc_compare.py --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
+	    --unchecked $(DRC_CUT_DIR)/bad/*.lyrdb > $(DRC_CUT_DIR)/bad/compare.log 2>&1; then \
+	  cat $(DRC_CUT_DIR)/bad/compare.log; echo "M3 wires below the minimum width passed"; exit 1; fi
+	@grep FAIL $(DRC_CUT_DIR)/bad/compare.log
+	@echo "M3 wires below the minimum width fail, as they must"

@@ -20,6 +20,7 @@ ROWS = 15
 ROUTING = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90}
 TOUCH = 0.65
 
+
 def die_size(def_path):
     with open(def_path) as handle:
         for line in handle:
