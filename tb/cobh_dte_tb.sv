@@ -3368,6 +3368,122 @@ module cobh_dte_tb;
     check_counters();
   endtask
 
+  // the non-zero bytes of one miss's difference against way 0, for a given byte mask. In the first pass every
+  // byte has four bits set and no two are equal, so a byte ORed into a wrong slot always changes that slot.
+  function automatic bit [63:0] rank_difference(bit [7:0] mask, bit distinct);
+    bit [7:0]  pool [$];
+    bit [63:0] difference = 0;
+    int        pick;
+    for (int b = 1; b < 256; b++)
+      if ($countones(b) == 4)
+        pool.push_back(8'(b));
+    for (int i = 0; i < 8; i++)
+      if (mask[i]) begin
+        if (distinct) begin
+          pick = random_below(pool.size());
+          difference[8 * i +: 8] = pool[pick];
+          pool.delete(pick);
+        end else begin
+          difference[8 * i +: 8] = 8'(1 + random_below(255));
+        end
+      end
+    return difference;
+  endfunction
+
+  // every non-zero byte mask twice on every lane, in random order, against a mirror of way 0 of sixteen sets.
+  // Each byte i is then seen at every rank from 0 to i, with every placement of the bytes below it.
+  localparam int RANK_SETS = 16;
+  localparam int RANK_SPACING = 8;
+
+  task automatic run_byte_ranks();
+    bit [11:0] pc [RANK_SETS];
+    bit [63:0] way0 [RANK_SETS];
+    bit [63:0] way1 [RANK_SETS];
+    bit        mru [RANK_SETS];
+    bit [7:0]  masks [$];
+    bit [7:0]  swap;
+    bit [63:0] difference;
+    bit [63:0] value;
+    bit [4:0]  high;
+    longint    from;
+    longint    t;
+    longint    last;
+    longint    misses [8][$];
+    int        pick;
+    int        set;
+    int        rank_seen [8][8];
+    watchdog_edges = 20000;
+    bring_up(0);
+    ready_mode = READY_HIGH;
+    step();
+    from = edge_count + 4;
+    last = from;
+
+    // schedule
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int s = 0; s < RANK_SETS; s++) begin
+        high = 5'(random_below(32));
+        pc[s] = {high, 7'(8 * s + lane) ^ {2'b11, high}};
+        way0[s] = 0;
+        way1[s] = 0;
+        mru[s] = 0;
+      end
+      masks.delete();
+      for (int pass = 0; pass < 2; pass++)
+        for (int m = 1; m < 256; m++)
+          masks.push_back(8'(m));
+      for (int j = 0; j < 255; j++) begin
+        pick = j + random_below(255 - j);
+        swap = masks[j];
+        masks[j] = masks[pick];
+        masks[pick] = swap;
+        pick = 255 + j + random_below(255 - j);
+        swap = masks[255 + j];
+        masks[255 + j] = masks[pick];
+        masks[pick] = swap;
+      end
+
+      t = from + lane;
+      foreach (masks[n]) begin
+        set = n % RANK_SETS;
+        do begin
+          difference = rank_difference(masks[n], n < 255);
+          value = way0[set] ^ difference;
+        end while (value == way1[set]);
+        schedule(lane, t, 0, 3, pc[set], 32'h1000_0000 + 32'(8 * n), value);
+        misses[lane].push_back(t);
+        for (int i = 0; i < 8; i++)
+          if (masks[n][i])
+            rank_seen[i][$countones(masks[n] & ((8'd1 << i) - 8'd1))]++;
+
+        // the victim is the way that is not MRU
+        if (mru[set])
+          way0[set] = value;
+        else
+          way1[set] = value;
+        mru[set] = !mru[set];
+        t += RANK_SPACING;
+      end
+      if (t > last)
+        last = t;
+    end
+    for (int i = 0; i < 8; i++)
+      for (int r = 0; r <= i; r++)
+        if (rank_seen[i][r] == 0)
+          fail($sformatf("bench: byte %0d never scheduled at rank %0d", i, r));
+
+    // check
+    while (edge_count < last)
+      step();
+    drain();
+    check_looked_up(from, last, "byte ranks with trace_ready high");
+    for (int lane = 0; lane < 8; lane++)
+      foreach (misses[lane, n])
+        expect_code(lane, misses[lane][n], 3, "byte ranks");
+    check_counters();
+    $display("byte ranks: %0d misses per lane from edge %0d to %0d", misses[0].size(), from, last);
+  endtask
+
   // run selection
   string test_name = "workload";
 
@@ -3421,6 +3537,7 @@ module cobh_dte_tb;
       "ahb": run_ahb();
       "counters": run_counters();
       "issue_rate": run_issue_rate();
+      "byte_ranks": run_byte_ranks();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     for (int lane = 0; lane < 8; lane++)
