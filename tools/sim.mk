@@ -2,7 +2,8 @@ BENCH_TOP := cobh_dte_tb
 BENCH_FILES := tb/dte_tb_pkg.sv tb/cobh_dte_tb.sv tb/dte_queue_checks.sv tb/dte_packer_checks.sv tb/dte_lane_checks.sv \
   tb/dte_counter_preload.sv
 # counters needs the preload module bound into the lanes, so sign-off's bench cannot run it
-BENCH_RUNS := workload stall overflow filters enable disable_skid sequences issue_rate resets reset_together div_sync ahb counters
+BENCH_RUNS := workload stall overflow filters enable disable_skid sequences issue_rate resets reset_together div_sync ahb counters \
+  byte_ranks
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD := +period_ns=1.111
 
