@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=reset_together",
       "+test=div_sync",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=byte_ranks"
     ],
     "timescale": "1ns/1ps"
   },
