@@ -146,3 +146,9 @@ name = "drop_counter_bit21"
 patch = "tests/faults/drop_counter_bit21.patch"
 command = "make bench-run RUN=counters"
 says = "lane 2: DROPS expected 0x002000"
+
+[[fault]]
+name = "rank_compare"
+patch = "tests/faults/rank_compare.patch"
+command = "make bench-run RUN=byte_ranks"
+says = "seen miss mask 0x"
