@@ -130,15 +130,40 @@ The plan was reviewed before design work by working concrete cases through it, i
    * - T8
      - At seeds other than the default, four bench runs failed: decoders that resumed on a word that a trace reset then lost, a sync interval checked from a sync word made before an enable, two legal restart-only words taken for a word sent twice, and a sync word after a trace reset that a debug reset one edge later did not suppress.
      - medium
-     - None in the design, which met the interface specification in each case. The bench's decoders resume again when a trace reset ends, an interval is checked only from a sync word made after the last change, a restart-only word may come twice, and that sync word is optional. ``sequences`` at seed 10 failed its own check on where restarts landed, a bench fault as well: under its own output stalls the landings were left to chance. Its restarts are now placed by sync words that a ``SYNC_INTERVAL`` write forces at a known edge.
+     - None in the design, which met the interface specification in each case. The bench's decoders resume again when a trace reset ends, an interval is checked only from a sync word made after the last change, a restart-only word may come twice, and that sync word is optional. ``sequences`` at seed 10 is case T10.
      - ``make bench-seeds`` (every run at seeds 1 to 4) and ``make bench-seeds-more`` (seeds 5 to 10), runs r08 and r10
    * - T9
      - A mutant that holds the skid's empty flag at 1 in the ingress's pending flag survived (lane 5, run r08), and no run disabled a lane while its skid held accesses behind a stalled output.
      - low
      - None needed in the design. An access waits in the skid only after the dictionary could not take it, which happens only while H, R or the record queue holds a slot, and that slot is still in the dictionary or the queue in the next cycle. The dictionary's or the queue's busy term is therefore high whenever the skid holds an access, and both stand beside the pending flag in the lane clock gate's enable and in the packer's idle condition, so the mutant is equivalent. A k-induction proof of that invariant on the ingress, the dictionary and the record queue holds at skid depths 1 to 4, and fails without the queue's busy term (``make skid-proof`` and ``skid-proof-bad``). The interface specification now states the outcome of accesses held in the skid at a disable (section "Flow control and drops").
      - bench run ``disable_skid``, which disables lanes by ``TRACE_ENABLE`` and by ``CORE_ENABLE`` while their skids hold misses, with and without drops and filter counts, and enables them again after or before the stall ends; ``make bench-checks-bad`` (a skid that issues only while tracing is enabled, and a held drop count cleared at a disable, both fail it). The mutant passes it.
+   * - T10
+     - ``sequences`` failed at seed 10 (and 11) its own check that at least three restarts landed in the middle of a directed sequence and three on a used set. The restarts came from frequent sync words, most rounds lost an access to a drop or a waiting restart, and the sync words followed lane 0's own words, so few restarts fell where the run needed them.
+     - medium
+     - None in the design, which placed every restart as the interface specification states (run r10). The run now forces each sync word by a ``SYNC_INTERVAL`` write at a known edge and places each sequence at eight offsets from it, so that four restarts land in the middle and four on a used set at every seed; the frequent sync words stay as extra stress.
+     - bench run ``sequences`` at seeds 1 to 10 (``make bench-seeds``, ``make bench-seeds-more``); two restart faults fail it at every seed (``make bench-checks-bad``, sign-off's fault check), run r10
+   * - T11
+     - No run reached the high bits of the 32-bit counters: a mutant holding bit 21 of lane 2's drop counter adder input at 0 survived (run r08), and the counters were compared exactly only after a run's own core reset, so lane 1's HITS bit 2 stuck at 0 passed ``workload``.
+     - medium
+     - None in the design. The ``counters`` run loads every TRACED, HITS and DROPS counter just below each of its 31 carries and its wrap through a checker bound into the lanes, and the timestamp below each of its 64 carries over AHB-Lite, and compares every read with the load plus the decoded events. The decoders now start fresh after power-on, so ``workload`` and ``ahb`` compare the counters exactly. The timestamp's three low bits after a debug reset and the access number's high bits stay unchecked.
+     - bench run ``counters`` (simulator bench); the surviving mutant as a deliberate fault fails it (``make bench-checks-bad``, sign-off's fault check), run r11
+   * - T12
+     - Sign-off's fault check read N/A: the deliberate faults of the bench's own checks ran only in ``make bench-checks-bad``, so sign-off never showed that those checks can fail.
+     - low
+     - Each fault is a ``[[fault]]`` of the sign-off configuration, planted by sign-off in a copy of the project and followed by ``make bench-run``, the one run that must fail with the check's message.
+     - sign-off's fault check, twelve faults, run r11
+   * - T13
+     - With the bench of this release, the default mutant draw left a survivor in lane 4's miss compaction: bit 0 of byte 7's rank inverted in its compare with slot 2, which ORs byte 7 into slot 2 when its rank is 3 and leaves it out when its rank is 2. Only the random data of the earlier ``sequences`` run had caught it, with one lane 4 miss of mask 0xf0.
+     - medium
+     - None in the design. The ``byte_ranks`` run sends every non-zero byte mask twice to every lane, first with distinct four-bit bytes so that a byte in a wrong slot always shows, so that every byte meets every rank from 0 to its index. Each of the 108 single-bit rank inversions of lane 4's 36 compares fails it, in RTL copies.
+     - bench run ``byte_ranks``; the fault ``rank_compare`` fails it (``make bench-checks-bad``, sign-off's fault check), run r11
    * - P1
      - The kit's abstract of ``fakeregfile_128x64`` starts its 96 nm M4 supply stripes 24 nm east of the pin column, where wide M4 needs 72 nm to other metal. 150 of the 210 pins stand beside a stripe, so every wire that lands on one breaks the spacing rule, and the router's patches there shorted signals to the supplies (run r04: 2,191 router markers, 7 LVS shorts).
      - high
      - The layout and sign-off read a copy of the abstract, made at build time, whose stripes start 72 nm east of the pins, as the kit's 64x64 register file has them. Pins, size and obstructions stay as the kit has them.
      - router and LVS checks of sign-off, run r05
+   * - P2
+     - Sign-off's DRC deck runs on a sample of 63 of the die's 315 windows. Three draws had covered 143 windows (runs r06 and r08), and windows over the register-file columns were drawn rarely or never.
+     - medium
+     - Further draws on the released layout, each seed chosen for the unchecked windows it draws, until every window that the sampler reaches had been checked. The windows that no draw reached are cut from the GDS as sign-off cuts its windows and run through the kit's deck, and no rule may mark them that does not also mark a window that sign-off drew and passed.
+     - sign-off's DRC check at the seeds listed in run r12; ``make drc-unsampled`` and ``drc-unsampled-bad``
