@@ -3396,6 +3396,19 @@ module cobh_dte_tb;
   localparam int RANK_SPACING = 8;
 
   task automatic run_byte_ranks();
+    bring_up(0);
+    byte_ranks();
+  endtask
+
+  // every lane restarts first, so that the tables start empty as the mirror does
+  task automatic restart_all_lanes();
+    ahb_write(ADDRESS_CONTROL, 32'h0000_0001);
+    cycles(20);
+    ahb_write(ADDRESS_CONTROL, 32'h0000_FF01);
+    cycles(60);
+  endtask
+
+  task automatic byte_ranks();
     bit [11:0] pc [RANK_SETS];
     bit [63:0] way0 [RANK_SETS];
     bit [63:0] way1 [RANK_SETS];
@@ -3412,8 +3425,7 @@ module cobh_dte_tb;
     int        pick;
     int        set;
     int        rank_seen [8][8];
-    watchdog_edges = 20000;
-    bring_up(0);
+    watchdog_edges = edge_count + 20000;
     ready_mode = READY_HIGH;
     step();
     from = edge_count + 4;
@@ -3537,6 +3549,11 @@ module cobh_dte_tb;
       "ahb": run_ahb();
       "counters": run_counters();
       "issue_rate": run_issue_rate();
+      "issue_rate,byte_ranks": begin
+        run_issue_rate();
+        restart_all_lanes();
+        byte_ranks();
+      end
       "byte_ranks": run_byte_ranks();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
