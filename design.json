@@ -59,7 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=issue_rate",
+      "+test=issue_rate,byte_ranks",
       "+test=stall",
       "+test=overflow",
       "+test=filters",
@@ -69,8 +69,7 @@
       "+test=resets",
       "+test=reset_together",
       "+test=div_sync",
-      "+test=ahb",
-      "+test=byte_ranks"
+      "+test=ahb"
     ],
     "timescale": "1ns/1ps"
   },
