@@ -156,7 +156,7 @@ The plan was reviewed before design work by working concrete cases through it, i
      - With the bench of this release, the default mutant draw left a survivor in lane 4's miss compaction: bit 0 of byte 7's rank inverted in its compare with slot 2, which ORs byte 7 into slot 2 when its rank is 3 and leaves it out when its rank is 2. Only the random data of the earlier ``sequences`` run had caught it, with one lane 4 miss of mask 0xf0.
      - medium
      - None in the design. The ``byte_ranks`` run sends every non-zero byte mask twice to every lane, first with distinct four-bit bytes so that a byte in a wrong slot always shows, so that every byte meets every rank from 0 to its index. Each of the 108 single-bit rank inversions of lane 4's 36 compares fails it, in RTL copies.
-     - bench run ``byte_ranks``; the fault ``rank_compare`` fails it (``make bench-checks-bad``, sign-off's fault check), run r11
+     - bench run ``byte_ranks`` (in sign-off's bench at the end of ``issue_rate``); the fault ``rank_compare`` fails it (``make bench-checks-bad``, sign-off's fault check), run r11
    * - P1
      - The kit's abstract of ``fakeregfile_128x64`` starts its 96 nm M4 supply stripes 24 nm east of the pin column, where wide M4 needs 72 nm to other metal. 150 of the 210 pins stand beside a stripe, so every wire that lands on one breaks the spacing rule, and the router's patches there shorted signals to the supplies (run r04: 2,191 router markers, 7 LVS shorts).
      - high

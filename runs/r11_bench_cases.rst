@@ -34,7 +34,7 @@ The byte ranks
 
 With the bench changes above and in run r10, sign-off's default mutant draw caught 27 of 30 and 19 of 20 (``--only mutants``), one fewer than in run r09. The new survivor lies in lane 4's miss compaction: bit 0 of byte 7's rank inverted in its compare with slot 2 (``rtl/dte_format.sv``, ``rank[i] == 3'(k)``), so byte 7 is also ORed into slot 2 at rank 3 and left out at rank 2. The bench of release 1.0, built against sign-off's mutated netlist, caught it only in ``sequences``, with one lane 4 miss of mask 0xf0 drawn at random; that run's random stream has since changed.
 
-The run ``byte_ranks`` sends every non-zero byte mask (0x01 to 0xff) twice to every lane in a random order, as misses against a way 0 that the bench tracks: first with distinct non-zero bytes of four set bits each, so that a byte ORed into a wrong slot always changes it, then with random bytes. Every byte thus meets every rank from 0 to its own index, and the bench fails if any pair of byte and rank was not scheduled. All 4,080 accesses must be looked up as misses, and every record is decoded (4,768 cycles, 0.75 s in the simulator). In copies of the RTL it caught all 108 single-bit rank inversions of lane 4's 36 compares, every compare stuck at 0 or 1 that was tried, 38 of the 42 rank bits stuck at 0 or 1 (the other four are bits that the rank never sets), and six wrong pair and quad counts. The survivor, written for every lane as ``tests/faults/rank_compare.patch``, fails it at every seed with a wrong miss record ("... seen miss mask 0x...").
+The run ``byte_ranks`` sends every non-zero byte mask (0x01 to 0xff) twice to every lane in a random order, as misses against a way 0 that the bench tracks: first with distinct non-zero bytes of four set bits each, so that a byte ORed into a wrong slot always changes it, then with random bytes. Every byte thus meets every rank from 0 to its own index, and the bench fails if any pair of byte and rank was not scheduled. All 4,080 accesses must be looked up as misses, and every record is decoded (4,768 cycles, 0.75 s in the simulator). In copies of the RTL it caught all 108 single-bit rank inversions of lane 4's 36 compares, every compare stuck at 0 or 1 that was tried, 38 of the 42 rank bits stuck at 0 or 1 (the other four are bits that the rank never sets), and six wrong pair and quad counts. The survivor, written for every lane as ``tests/faults/rank_compare.patch``, fails it at every seed with a wrong miss record ("... seen miss mask 0x..."). Sign-off's design check allows at most 12 bench runs, so in sign-off's bench the byte ranks follow the ``issue_rate`` run in one simulation (run ``issue_rate,byte_ranks``), after every lane has been disabled and enabled so that its table starts empty; the simulator bench runs ``byte_ranks`` alone as well. A first try that made ``byte_ranks`` a thirteenth run failed that check ("bench/runs: 13 runs (at most 12)").
 
 Faults inside sign-off
 ----------------------
