@@ -1,7 +1,7 @@
 Cobh-DTE integration notes
 ==========================
 
-Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. This is the manual of release 1.0 (commit 9d19c6b). The figures below come from run r06 (commit cbc225a), whose views ``make handoff`` built from a layout equal to that of run r05, and the cluster's read of the views from run r07 (commit 488ef3d) on the same layout. Run r09 of the release rebuilt that layout with the same checksums and built and read the views again.
+Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. This is the manual of release 1.1 (commit 506e23a), whose layout and views are those of release 1.0 (commit 9d19c6b). The figures below come from run r06 (commit cbc225a), whose views ``make handoff`` built from a layout equal to that of run r05, and the cluster's read of the views from run r07 (commit 488ef3d) on the same layout. Runs r09 and r13 of the two releases rebuilt that layout with the same checksums and built and read the views again.
 
 Views
 -----

@@ -555,3 +555,8 @@ Release 1.0
 -----------
 
 Release 1.0 is commit 9d19c6b, with the RTL of the freeze. Run r09 built it from a clean checkout and signed it off with ``make signoff`` and the sign-off command's release bars. Its layout is that of runs r05 and r06, with the same checksums.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 506e23a. It keeps the RTL of the freeze and the layout of release 1.0: the bench's open cases and the further DRC draws found no design fault, so no ECO was made. It adds bench runs, a proof of the skid's pending term, the bench's deliberate faults in sign-off, and the DRC windows that sign-off's draws never reached. Run r13 built it from a clean checkout and signed it off with ``make signoff`` and the sign-off command's release bars, with the layout checksums of release 1.0.
