@@ -80,3 +80,27 @@ clock-report-bad: $(CLOCK_DB)
 	    echo "the clock measurement passed a skew limit of 10 ps"; exit 1; fi
 	@grep '^FAIL' $(CLOCK_DIR)/bad/func_SS.rpt
 	@grep -q '^FAIL .*skew .* over 10 ps' $(CLOCK_DIR)/bad/func_SS.rpt
+
+# Where the hold cost comes from: every hold path below the repair margin on
+# the tree stage (placement estimates, before hold repair) and on the final
+# layout (extracted), in both modes at both corners, each corner loaded alone,
+# and the tables of the study from them.
+HOLD_STUDY_DIR ?= $(LAYOUT_DIR)/reports/hold_study
+hold_study_run = $(LAYOUT_ENV) DB=$(LAYOUT_DIR)/$(1).odb SPEF=$(2) MODE=$(3) CORNER=$(4) SDC_FILES=constraints/$(3).sdc \
+    MARGIN=$(5) OUT=$(HOLD_STUDY_DIR)/$(6)_$(3)_$(4).tsv ARRIVALS=$(HOLD_STUDY_DIR)/$(6)_$(3)_$(4).arrivals \
+    laypnr -exit -no_init -threads 2 flow/hold_study.tcl > $(HOLD_STUDY_DIR)/$(6)_$(3)_$(4).log 2>&1 \
+    || { tail -n 20 $(HOLD_STUDY_DIR)/$(6)_$(3)_$(4).log; exit 1; }
+
+.PHONY: hold-study
+hold-study: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(HOLD_STUDY_DIR)
+	@for corner in SS FF; do \
+	    $(call hold_study_run,7_cts,,func,$$corner,10,tree); \
+	    $(call hold_study_run,7_cts,,shift,$$corner,15,tree); \
+	    $(call hold_study_run,final,$(LAYOUT_DIR)/final.spef,func,$$corner,10,final); \
+	    $(call hold_study_run,final,$(LAYOUT_DIR)/final.spef,shift,$$corner,15,final); \
+	done
+	chains=$(LAYOUT_DIR)/scan_chains_tree.txt; [ -f $$chains ] || chains=$(LAYOUT_DIR)/scan_chains.txt; \
+	python3 flow/hold_study.py --dir $(HOLD_STUDY_DIR) --before tree --after final \
+	    --chains $$chains --netlist $(LAYOUT_DIR)/final.v > $(HOLD_STUDY_DIR)/study.txt
+	@cat $(HOLD_STUDY_DIR)/study.txt
