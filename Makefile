@@ -46,7 +46,7 @@ RECORD ?=
 signoff: $(LAYOUT_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_tree.txt || status=1; \
 	$(MAKE) power-on power-on-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	$(MAKE) clock-report clock-report-bad || status=1; \
 	$(MAKE) plan-check plan-check-bad || status=1; \

@@ -1,7 +1,7 @@
 Cobh-DTE design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T9, and those found by the layout runs P1. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
+The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T13, and those found by the layout runs P1 and P2. The clock and scan plan of release 1.2 (plan, section Clock trees) was reviewed before its layout runs in the same way, by an engineer who had no part in it, working cases through the requirements and the plan; its findings are C1 to C11. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,58 @@ The plan was reviewed before design work by working concrete cases through it, i
      - medium
      - Further draws on the released layout, each seed chosen for the unchecked windows it draws, until every window that the sampler reaches had been checked. The windows that no draw reached are cut from the GDS as sign-off cuts its windows and run through the kit's deck, and no rule may mark them that does not also mark a window that sign-off drew and passed.
      - sign-off's DRC check at the seeds listed in run r12; ``make drc-unsampled`` and ``drc-unsampled-bad``
+   * - C1
+     - The plan built all three trees to 350 ps, while the specification asks 420 ps on the divided clocks to balance with the cores; the trace and AHB-Lite ports would move 70 ps against the cluster's trees.
+     - high
+     - The divided trees aim at 410 ps, 2.4% under 420 and inside the plan's 10% window. 420 ps with 255 of ``quarter_clk``'s 286 registers at crossings would need either delayed ``core_clk`` registers (release 1.1's cost) or a crossing spread over 80 ps. The timing views carry the block's latencies to the cluster.
+     - ``make clock-report`` on the final layout, timing views (``make handoff``), run r16
+   * - C2
+     - The plan set no aim against sign-off's rule for registers on port paths (at every corner within 5% of the period, 55.6 ps on ``core_clk``, of their mean); the retirement port registers already sat 15 ps late.
+     - medium
+     - The port registers stay where the tree puts them, and the lead of run r15's trial was not kept. The rule is sign-off's, read as 5% of the period.
+     - sign-off's clocks check, port skew items at SS, TT and FF, run r16
+   * - C3
+     - The split of slow tree nets came after the balancing, so the far loads' extra buffer stage went unbalanced into the crossing spread.
+     - medium
+     - The split runs right after the root and branch delays, ahead of the macros' feeds and the crossing balance. Its threshold stays 60 ps on the placement estimate: at 55 ps it split five nets and spread ``core_clk`` from 30 to 71 ps (run r15).
+     - ``make clock-report`` on the final layout (slew, skew and crossing spread), run r16
+   * - C4
+     - The plan cited "the constraints' 60 ps" of clock slew, which no SDC sets, and a clock report in ``shift`` mode under plain case analysis would see no register behind a gate.
+     - medium
+     - The 60 ps is sign-off's clock-pin rule at the typical corner, which the clock report applies at SS and FF; the aim is 55 ps at SS. The report already leaves ``scan_en`` free in ``shift`` mode and fails on any sink without a clock arrival.
+     - ``make clock-report`` (every tree pin, both modes, SS and FF), run r16
+   * - C5
+     - A macro whose nearby tree nets all come late would keep no clock lead, as lane 5's way-0 macro and the second FIFO macro did in release 1.1 (127 hold cells).
+     - medium
+     - A pin that would come late weighs four times as much as one that comes early in the choice of its feeding net, and an early feed gets delay buffers in front of the pin's buffer until it reaches the 40 ps lead.
+     - macro lead column of ``make clock-report``; hold cells at macro inputs (``flow/hold_cells.py``), run r16
+   * - C6
+     - The crossing budgets left out the variation on the non-common clock paths (about 21 ps at SS), the skew figures did not form one rule, and paths between ``half_clk`` and ``quarter_clk`` have 2,222 ps, not 1,111.
+     - medium
+     - The budgets and the hold sum in Timing budgets now include the variation, the half-to-quarter period is stated, and ``core_clk`` registers are delayed only for a pair over 60 ps on the estimate, by one buffer each.
+     - sign-off's setup and hold at SS and FF; crossing spread in ``make clock-report``; crossing delay buffers on the final netlist, run r16
+   * - C7
+     - A lockup latch is clocked from the register that fed it after the first stitch; once a run of its chain is reordered, a register on another leaf net feeds it and the hop keeps a hold need.
+     - medium
+     - Restitching connects each lockup latch's clock to the leaf net of the register that now feeds it.
+     - scan shift simulation on the final netlist with ``scan_chains_tree.txt``; sign-off's hold in ``shift`` mode, run r16
+   * - C8
+     - The plan did not place the restitch in the flow nor name the netlist and chain file of the shift simulation; leaf groups ordered by place leave each hop between leaf nets to chance.
+     - medium
+     - The restitch is the last step of the tree stage, before every hold repair, and ``make signoff`` runs the shift simulation on the final netlist with the new chain file. Ordering by place is kept for the wires; run r15 measured the hold cells that remain at scan inputs, and an order by falling arrival stays open.
+     - ``flow/hold_cells.py`` at scan inputs; scan shift simulation, run r16
+   * - C9
+     - "One or two" hold buffers per retirement port register cannot cover the 78 to 83 ps that these paths need at SS with the margins; the plan gave no expected total.
+     - low
+     - The plan states two to three cells per port register, about 2,300, and the total aim of at most 4,400.
+     - ``flow/hold_cells.py`` by class on the final layout, run r16
+   * - C10
+     - Release 1.1's least sign-off hold slack of 8.7 ps did not appear in the hold study, so the claim that it rests on the repair margins was not shown.
+     - low
+     - The endpoint is ``ahb_hwdata[17]`` into ``u_debug.timestamp[49]`` in ``shift`` mode at FF (sign-off of run r13), a port path into a ``quarter_clk`` register that the shift-mode repair times with its 15 ps margin. The study read that path above 10 ps on the same layout with the project's own extraction.
+     - sign-off's hold items per mode and corner, run r16
+   * - C11
+     - Nothing keeps a reset synchronizer's two stages on one leaf net, so hold cells may land between them.
+     - low
+     - None yet; the two stages stay adjacent in the chain, and run r16 counts the hold cells on second stages' data inputs.
+     - ``flow/hold_cells.py`` on the final netlist, run r16

@@ -197,7 +197,7 @@ Clock gates are ``clock_gate`` wrappers around ``ICGx2_ASAP7_75t_L`` cells, plac
 
 The lane gate closes, seen at the lane's ports, at most ``SKID_DEPTH`` + 7 ``core_clk`` cycles (8 in this build) after the lane's last accepted access once its tracing is disabled and no word of the lane is offered to the arbiter. In the worst case the lane still holds a full skid, one count slot, four slots in H, R and the record queue and a formatter record, and its last slot reaches the open word ``SKID_DEPTH`` + 6 cycles later, which the packer closes in the next cycle. The gate opens at the first ``core_clk`` edge at which the lane's tracing enable is high, because that enable is a term of the gate's enable, so the first access after an enable finds the lane clock running. A bench check bound to every lane holds each lane to both numbers (review finding T4).
 
-The design has full scan with 16 chains. About 16,700 flops give chains of about 1,040 flops, and one shift load at 100 MHz takes about 10.4 us. Synthesis maps every flop to the ``SDFH`` scan flop of its size with its scan enable on ``scan_en``, and the chains are stitched by location after global placement, following the leaves of the clock tree. A ``DLLx1`` lockup latch is inserted wherever a chain passes from one clock branch to another (the core tree, each lane gate, the ``half_clk`` and ``quarter_clk`` branches). No chain ends on the first stage of a reset synchronizer. Because ``SDFH`` flops have only an inverted output, the chains invert, and the shift test accounts for it.
+The design has full scan with 16 chains. About 16,700 flops give chains of about 1,040 flops, and one shift load at 100 MHz takes about 10.4 us. Synthesis maps every flop to the ``SDFH`` scan flop of its size with its scan enable on ``scan_en``. The chains are stitched by location after global placement, and each run of a chain between lockup latches is stitched again in the order of the tree's leaves once the tree is built (see Clock trees). A ``DLLx1`` lockup latch is inserted wherever a chain passes from one clock branch to another (the core tree, each lane gate, the ``half_clk`` and ``quarter_clk`` branches). No chain ends on the first stage of a reset synchronizer. Because ``SDFH`` flops have only an inverted output, the chains invert, and the shift test accounts for it.
 
 Memories
 --------
@@ -333,33 +333,72 @@ These figures are hand estimates from the layer resistances of the kit, and the 
 Clock trees
 -----------
 
+This section states the clock plan of release 1.2. It replaces that of releases 1.0 and 1.1, whose hold cost run r14 takes apart: of their 8,836 hold cells, 3,663 delayed the retirement port registers, 3,878 the shift paths, 1,084 other register data and 127 macro inputs, and the ``core_clk`` skew of 74.3 ps came from about 2,400 ``core_clk`` registers delayed toward the divided clocks.
+
 .. list-table::
    :header-rows: 1
 
    * - tree
      - sinks
-     - insertion delay (slow corner)
+     - insertion delay at SS, specification
+     - aim of the tree
      - skew
    * - ``core_clk``
      - about 15,700 registers and 16 macros
+     - 350 ps
      - 350 ps, within 10%
-     - 80 ps
+     - 60 ps
    * - ``half_clk``
      - about 700 registers and 2 macros
-     - 420 ps, within 10%
-     - 80 ps
+     - 420 ps
+     - 410 ps, within 10% of 420 ps
+     - 60 ps
    * - ``quarter_clk``
      - about 450 registers
-     - 420 ps, within 10%
-     - 80 ps
+     - 420 ps
+     - 410 ps, within 10% of 420 ps
+     - 60 ps
 
-Insertion delays are measured from the ``core_clk`` port in ``func`` mode and from the ``scan_clk`` port in ``shift`` mode. The divided branches leave the core tree at their gates and get about 70 ps of extra delay after them. At every crossing path the launching and capturing flops (packer offered words, arbiter, grants, restart request, configuration registers, counter read registers) are kept within 80 ps of each other, and these flops are balanced by hand after the tree is built.
+Insertion delays are measured from the ``core_clk`` port in ``func`` mode and from the ``scan_clk`` port in ``shift`` mode, at SS, without on-chip variation. The specification's skew limits are 80 ps within each domain and 80 ps between ``core_clk`` and either divided clock at the flops of every crossing path; the aim at the crossing flops is 65 ps. Every pin of the tree aims at a slew of at most 55 ps at SS, against sign-off's 60 ps at the typical corner, which the project's clock report applies at SS and FF as well.
 
-The macros' clock pins are taken off the macro tree, which would clock them far from their registers. Each pin gets a buffer of its own beside it, fed from the net of its gated tree that brings the pin nearest 40 ps ahead of its branch mean without slowing the other loads of that net. The lead was meant to give the macro inputs hold margin against the 50 ps hold of the macro Liberty, at the cost of setup slack on the short address and write data paths.
+Insertion delays and the crossing flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The built tree does not reach that lead for every macro, because near some macros no tree net is early enough within the clock slew aim. On the signed-off layout (run r05, repeated unchanged by r06) the dictionary macros' clock pins lie between 9.8 ps after and 72.2 ps before their branch means, and the FIFO macros' between 47.9 ps after and 64.9 ps before. The cost is hold repair in front of the late macros. Of the 8,836 hold cells of the final netlist, 127 delay macro inputs, and 103 of those stand in front of lane 5's way-0 macro (9.8 ps late) and 12 in front of the second FIFO macro (47.9 ps late on its read clock). The rest delay register data inputs (4,556) and scan inputs (3,878), so the chain order and the register tree decide the hold cost, not the macros. Hold into every macro is met in sign-off. ``flow/hold_cells.py`` gives these counts from a netlist.
+The tree builder balances the gated branches against the rest of the tree by itself: run r14 found the three branches at 315.6, 314.9 and 311.6 ps as built, 17.0 ps apart over all registers. The delay that brings ``core_clk`` to 350 ps is built at the root, ahead of every branch, where it is common to every register pair and costs no variation between them. The divided branches then get their extra delay behind their gates, as before, but only up to 410 ps.
 
-The clock tree is built with the wire set to M5 resistance and bounded skew. The project's scripts measure insertion delay, skew and clock slew on the final layout in both modes, per tree and at the crossing flops.
+The specification's 70 ps between ``core_clk`` and the divided clocks does not fit inside its own 80 ps limit at the crossing flops together with the tree's skew. ``quarter_clk`` has 255 crossing flops among its 286 registers and ``half_clk`` 164 among 442 (run r14), so the ``quarter_clk`` crossing flops cannot sit early in their branch while its mean stays at 420 ps. Releases 1.0 and 1.1 kept the crossings within 80 ps by delaying the ``core_clk`` end of about 2,400 crossing pairs, which cost about 1,300 hold cells and 57 ps of ``core_clk`` skew. Release 1.2 instead takes the divided trees to 410 ps, 2.4% under the specification's 420 ps and inside the plan's 10% window. With the ``core_clk`` crossing flops at 350 ps or later and the divided ones within 5 ps of 410, the crossing spread stays near 60 ps on the placement estimate. The balancing of crossing flops by delay buffers stays in the flow for a pair more than 60 ps apart on that estimate, keeping 20 ps for routing: it puts one buffer, about 20 ps, ahead of about 1,000 ``core_clk`` crossing flops (run r15), where releases 1.0 and 1.1 put up to three ahead of about 2,400. The cluster builds its trees to the latencies of the timing views, which carry the block's own figures.
+
+Port registers
+~~~~~~~~~~~~~~
+
+A port register's hold is the largest single cost. Its input delay counts from the mean clock arrival, with a minimum of 0 ps, and on a path from a port the timer gives no common path credit, so the 5% on-chip variation of both clock paths, about 35 ps at 350 ps, adds to the 8 ps of uncertainty and the register's hold time of about 10 ps. Each retirement port register therefore needs about 75 to 85 ps of delay at SS and 50 to 60 ps at FF with the repair's margins, more than the kit's largest hold buffer gives (67 ps at SS and 34 ps at FF).
+
+Clocking the lanes' port clock gates from earlier nets of the tree, so that the port registers arrive ahead of the core mean, moves that cost to the port registers' successors, which copy most of them without logic between. With 25 ps of lead (run r15) the retirement port paths missed by about 27 ps less and their hold cells on the global routes fell from 2,295 to 1,341, but the successors took 764 more, the total fell by only 6%, and the ``core_clk`` skew rose to 62 ps. The port clock gates therefore stay where the tree puts them, and the port registers pay their hold in two to three hold buffers each, about 2,300 cells for the 896 retirement port registers. Sign-off holds every register on a port path within 5% of the period (55.6 ps on ``core_clk``) of the mean of those registers, and the port registers, which stay where the tree puts them, sit within the tree's skew of each other. A lower insertion delay would cut the variation by 10% of the difference, and is left for a later release, since the cluster's tree is built against the 350 ps of these views.
+
+Macros
+~~~~~~
+
+The macros' clock pins are taken off the tree before it is built, which would otherwise give them a tree of their own, clocked far from their registers. Each clock pin then gets a buffer of its own beside it, fed from the net of its gated tree that brings the pin nearest 40 ps ahead of the branch mean without slowing the other loads of that net, and where only earlier nets qualify, delay buffers in front of the pin's buffer close the gap. A pin that would come late counts four times as much in that choice as one that comes early, since a delay buffer can close an early gap but not a late one. The lead gives the macro inputs hold margin against the 50 ps hold of the macro Liberty, at the cost of setup slack on the short address and write data paths. One buffer for both pins of a macro (run r15) gave 90 ps of slew at the pins, since a macro clock pin loads a buffer like about fifty registers.
+
+Slew
+~~~~
+
+A net of the tree whose loads lie far from its driver gives a slow edge at the far loads (run r14: 58.9 ps at the inputs of two leaf buffers about 108 um from their driver). Once the root and branch delays are in, and ahead of the macros' feeds and the crossing balance, the loads of a tree net whose slew on the placement estimate exceeds 60 ps get a buffer of their own at their centre. The routed tree came out about 13 ps faster than the estimate at those pins. The split adds a buffer stage ahead of the far loads, so it is kept to the slowest nets: a threshold of 55 ps split five nets and spread ``core_clk`` from 30 to 71 ps (run r15).
+
+Scan chains on the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched twice. After the first placement the scan stage chooses each chain's registers, lockup latches and ports, in strips walked in bands of rows (see Clock gating and scan). Once the tree is built, the registers of each run between two lockup latches, which lie on one tree, are stitched again in the order of the tree's leaves: grouped by the leaf net that clocks them, the groups in the order of their mean place along the strip's walk, and each group in that walk's order. A shift path inside one leaf net has its clock paths in common up to the leaf buffer, and in run r14 none of the 9,345 such paths needed a hold cell, while 3,268 of the 7,692 paths between leaf nets did. Chains keep their lengths, their latches and their ports, so the 16 chains stay balanced to within one register, and a reset synchronizer's first stage stays directly ahead of its second. Each lockup latch is then clocked from the leaf net of the register that now feeds it. The restitch is the last step of the tree stage, after the macros' feeds and the crossing balance and before every hold repair. The new order is written beside the layout, in the chain file's form (``scan_chains_tree.txt``), and the shift simulation of ``make signoff`` runs on the final netlist with it.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold repair uses the kit's hold buffers, ``HB1xp67`` to ``HB4xp67`` in the RVT flavor, and no other cell. ``HB4xp67`` gives about 67 ps at SS and 34 ps at FF in the area of a ``BUFx4``, which gives 34 and 18 ps; release 1.1 used ``BUFx2`` and ``BUFx4``. The margins stay those of release 1.1, 10 ps in ``func`` mode and 15 ps in ``shift`` mode, on placement estimates and again on the global routes. Its least sign-off hold slack, 8.7 ps in ``shift`` mode at FF from ``ahb_hwdata[17]`` into a ``quarter_clk`` register, lies on a path that the shift-mode repair times with its 15 ps. The aim is at most 4,400 hold cells in all, half of release 1.1's, in at most half of their area.
+
+Measurement
+~~~~~~~~~~~
+
+The clock tree is built with the wire set to M5 resistance and a skew bound of 40 ps. The project's scripts measure insertion delay, skew and clock slew on the final layout in both modes, per tree and at the crossing flops (``make clock-report``), and count the hold cells by the pin that each delays (``flow/hold_cells.py``) and by where the delayed path starts (``make hold-study``).
 
 Timing budgets
 --------------
@@ -367,7 +406,7 @@ Timing budgets
 Crossings
 ~~~~~~~~~
 
-Every crossing between ``core_clk``, ``half_clk`` and ``quarter_clk`` is a synchronous path timed in one ``core_clk`` period, 1,111 ps, at both corners. Because every divided edge is a core edge, the nearest capture edge after any launch is one core period away. A path launched at a core edge that is not a half edge (an offered word loaded in the cycle after a grant) reaches the next half edge after one core period, and a path launched at a half edge (a grant) is taken at the next core edge. The timing analysis takes this worst alignment for every crossing, and the RTL needs no more time, so no multicycle path is set. No false path is needed either, because the three clocks come from one root through one tree and every crossing is a real single-cycle path.
+Every crossing between ``core_clk`` and a divided clock is a synchronous path timed in one ``core_clk`` period, 1,111 ps, at both corners. Because every divided edge is a core edge, the nearest capture edge after any launch is one core period away. Between ``half_clk`` and ``quarter_clk`` the nearest capture edge is two core periods away, 2,222 ps, because every quarter edge is a half edge. A path launched at a core edge that is not a half edge (an offered word loaded in the cycle after a grant) reaches the next half edge after one core period, and a path launched at a half edge (a grant) is taken at the next core edge. The timing analysis takes this worst alignment for every crossing, and the RTL needs no more time, so no multicycle path is set. No false path is needed either, because the three clocks come from one root through one tree and every crossing is a real single-cycle path.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +440,7 @@ Every crossing between ``core_clk``, ``half_clk`` and ``quarter_clk`` is a synch
      - 32 per lane
      - about 190 um
 
-The tightest margin is at a capture on ``quarter_clk``, whose setup uncertainty is 133 ps. With 80 ps of skew, about 50 ps of clock to output and 30 ps of setup, 1,111 - 133 - 80 - 80 = 818 ps remain for logic and wire. The counter read path into ``quarter_clk`` crosses the die (about 190 um of buffered wire, about 200 ps) through a 32-bit eight-way select, and the configuration path into ``core_clk`` ends in the filter's two 32-bit range compares at F, about 150 ps of logic behind about 200 ps of wire. The offered word path (about 150 um) ends in the arbiter's AND-OR select, whose one-hot selects come from the word valid bits through the round-robin pick. Hold at a crossing sees at most 80 ps of skew and 8 ps of uncertainty.
+The tightest margin is at a capture on ``quarter_clk``, whose setup uncertainty is 133 ps. With 80 ps of skew, about 21 ps of on-chip variation on the clock paths that the two branches do not share (10.9 ps at FF on the worst crossing of run r14, scaled to SS), about 50 ps of clock to output and 30 ps of setup, 1,111 - 133 - 80 - 21 - 80 = 797 ps remain for logic and wire. The counter read path into ``quarter_clk`` crosses the die (about 190 um of buffered wire, about 200 ps) through a 32-bit eight-way select, and the configuration path into ``core_clk`` ends in the filter's two 32-bit range compares at F, about 150 ps of logic behind about 200 ps of wire. The offered word path (about 150 um) ends in the arbiter's AND-OR select, whose one-hot selects come from the word valid bits through the round-robin pick. Hold at a crossing sees at most 80 ps of skew, about 11 ps of variation at FF and 8 ps of uncertainty. The launch is the earlier end for ``core_clk`` into a divided clock, where the hold repair pays the difference, and the later end the other way.
 
 Dictionary compare
 ~~~~~~~~~~~~~~~~~~

@@ -100,3 +100,19 @@ proc report_stage {stage {extra {}}} {
     close $report
     puts [join $lines \n]
 }
+
+# Hold repair with the delay cells of the settings' hold_cells alone: the
+# other buffers are barred while it runs, and the usual cell choice is put
+# back after it.
+proc repair_hold {margin} {
+    if {[llength $::hold_cells] > 0} {
+        set buffers [get_lib_cells */BUF*]
+        set_dont_use $buffers
+        unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[llength $::hold_cells] > 0} {
+        unset_dont_use $buffers
+        restrict_cells
+    }
+}

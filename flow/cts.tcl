@@ -86,6 +86,58 @@ foreach {clock gate} $divided_gates {
 }
 report_branches "after the delays"
 
+# A net of the tree whose loads lie far from its driver gives a slow edge
+# at the far loads. Those loads whose slew on the estimate passes the
+# split limit get a buffer of their own at their centre, which shortens
+# the wire behind the driver; one pass over the tree, far loads first.
+proc split_slow_clock_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    foreach driver [dict get [trace_clock_tree $::root_net] drivers] {
+        set net [lindex $driver 1]
+        set slow {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+            if {$slew > $::clock_slew_split} {
+                lappend slow $iterm
+            }
+        }
+        if {[llength $slow] == 0 || [llength $slow] == [llength [$net getITerms]] - 1} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach iterm $slow {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set location [list [expr {$x / double([llength $slow]) / $dbu}] [expr {$y / double([llength $slow]) / $dbu}]]
+        insert_buffer -load_pins [lmap iterm $slow {sta::db_to_sta_pin $iterm}] -buffer_cell $::clock_root_buffer \
+            -location $location -buffer_name clock_split -net_name clock_split
+        incr split
+    }
+    estimate_parasitics -placement
+    puts "clock nets split for slew: $split"
+}
+if {$clock_slew_split > 0} {
+    split_slow_clock_nets
+    report_branches "after the slow nets"
+}
+
+# how far an arrival misses a target: a late pin counts in full, an early
+# one a quarter, since delay buffers can close an early gap but not a late one
+proc lateness {arrival target} {
+    if {$arrival > $target} {
+        return [expr {$arrival - $target}]
+    }
+    return [expr {0.25 * ($target - $arrival)}]
+}
+
 proc buffered_nets {net} {
     set found [list $net]
     set queue [list $net]
@@ -157,7 +209,7 @@ foreach pin $macro_pins {
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
         set guess [expr {[clock_arrival [sta::db_to_sta_pin $driver]] + $buffer_delay + 0.05 * $distance}]
-        lappend guesses [list [expr {abs($guess - $target) + 0.2 * $distance}] $net]
+        lappend guesses [list [expr {[lateness $guess $target] + 0.2 * $distance}] $net]
     }
     set best {}
     foreach guess [lrange [lsort -real -index 0 $guesses] 0 7] {
@@ -167,7 +219,7 @@ foreach pin $macro_pins {
         set before [latest_load $net $buffer]
         $buffer_input connect $net
         estimate_parasitics -placement
-        set cost [expr {abs([clock_arrival $macro_pin] - $target) + 2 * max(0, [latest_load $net $buffer] - $before)}]
+        set cost [expr {[lateness [clock_arrival $macro_pin] $target] + 2 * max(0, [latest_load $net $buffer] - $before)}]
         if {[slowest_load $net] > $clock_slew_aim} {
             set cost [expr {$cost + 1000}]
         }
@@ -177,6 +229,21 @@ foreach pin $macro_pins {
     }
     $buffer_input disconnect
     $buffer_input connect [lindex $best 1]
+
+    # an early net is brought to the target by delay buffers ahead of the macro's buffer
+    estimate_parasitics -placement
+    set arrival [clock_arrival $macro_pin]
+    set step 20.0
+    set delays 0
+    while {$target - $arrival > $step / 2 && $step > 2 && $delays < 6} {
+        insert_buffer -load_pins [sta::db_to_sta_pin $buffer_input] -buffer_cell $clock_delay_buffer \
+            -buffer_name clock_macro_delay -net_name clock_macro_delay
+        incr delays
+        estimate_parasitics -placement
+        set last $arrival
+        set arrival [clock_arrival $macro_pin]
+        set step [expr {$arrival - $last}]
+    }
 }
 estimate_parasitics -placement
 
@@ -229,6 +296,14 @@ foreach pin $macro_pins {
     set arrival [clock_arrival [sta::db_to_sta_pin $iterm]]
     puts [format "%-40s %-4s %6.1f ps, %5.1f ps ahead of the %s mean" [$inst getName] [[$iterm getMTerm] getName] \
         $arrival [expr {[lindex [dict get $means $branch] 0] - $arrival}] $branch]
+}
+
+# the chains are stitched again in the order of the built tree's leaves
+if {$restitch_chains} {
+    source $flow_dir/restitch.tcl
+    source_settings scan
+    restitch_chains $layout_dir/$chain_file $layout_dir/$tree_chain_file
+    estimate_parasitics -placement
 }
 
 save_stage 7_cts

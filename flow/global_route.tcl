@@ -30,7 +30,7 @@ puts "after global routing\n[clock_slacks]"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 puts "shift mode before repair\n[clock_slacks]"
 
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold $shift_hold_margin
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

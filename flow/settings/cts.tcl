@@ -19,7 +19,7 @@ set macro_clock_pins {rclk wclk}
 
 # insertion from the clock port at SS, in ps
 set insertion_target(core_clk) 350
-set insertion_target(divided) 420
+set insertion_target(divided) 410
 set macro_lead 40
 
 # The registers at each end of a crossing between core_clk and a divided
@@ -35,3 +35,15 @@ set cell_padding 1
 
 # root of the tree
 set clock_root_mux u_clocks.u_root_mux.u_mux
+
+# cells of hold repair; none leaves the choice to the repair's usual buffers
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# scan chains stitched again on the built tree, and the file of their new order
+set restitch_chains 1
+set tree_chain_file scan_chains_tree.txt
+
+# Slew on the placement estimate above which the far loads of a tree net get
+# a buffer of their own, in ps; the routed tree came out about 13 ps faster
+# than the estimate at the slowest pins. 0 splits none.
+set clock_slew_split 60
