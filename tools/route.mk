@@ -21,7 +21,10 @@ endef
 .PHONY: cts
 cts: $(LAYOUT_DIR)/7_cts.odb
 
-$(eval $(call route_stage,7_cts,cts,flow/settings/cts.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/6_place.odb))
+$(eval $(call route_stage,7_cts,cts,flow/settings/cts.tcl flow/restitch.tcl flow/settings/scan.tcl $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/6_place.odb))
+
+# the chains' order after they are stitched again on the tree
+$(LAYOUT_DIR)/scan_chains_tree.txt: $(LAYOUT_DIR)/7_cts.odb ;
 
 .PHONY: repair
 repair: $(LAYOUT_DIR)/8_repair.odb
