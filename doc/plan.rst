@@ -383,7 +383,7 @@ The macros' clock pins are taken off the tree before it is built, which would ot
 Slew
 ~~~~
 
-A net of the tree whose loads lie far from its driver gives a slow edge at the far loads (run r14: 58.9 ps at the inputs of two leaf buffers about 108 um from their driver). Once the root and branch delays are in, and ahead of the macros' feeds and the crossing balance, the loads of a tree net whose slew on the placement estimate exceeds 60 ps get a buffer of their own at their centre. The routed tree came out about 13 ps faster than the estimate at those pins. The split adds a buffer stage ahead of the far loads, so it is kept to the slowest nets: a threshold of 55 ps split five nets and spread ``core_clk`` from 30 to 71 ps (run r15).
+A net of the tree whose loads lie far from its driver gives a slow edge at the far loads (run r14: 58.9 ps at the inputs of two leaf buffers about 108 um from their driver). Once the root and branch delays are in, and ahead of the macros' feeds and the crossing balance, a tree buffer whose slowest load passes 50 ps on the placement estimate becomes a ``BUFx12f``, which leaves the tree's stages as they are, and the loads of a tree net whose slew on the estimate still exceeds 60 ps get a buffer of their own at their centre. The routed tree came out about 13 ps faster than the estimate at those pins. The split adds a buffer stage ahead of the far loads, so it is kept to the slowest nets: a threshold of 55 ps split five nets and spread ``core_clk`` from 30 to 71 ps (run r15).
 
 Scan chains on the tree
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,6 +394,8 @@ Hold repair
 ~~~~~~~~~~~
 
 Hold repair uses the kit's hold buffers, ``HB1xp67`` to ``HB4xp67`` in the RVT flavor, and no other cell. ``HB4xp67`` gives about 67 ps at SS and 34 ps at FF in the area of a ``BUFx4``, which gives 34 and 18 ps; release 1.1 used ``BUFx2`` and ``BUFx4``. The margins stay those of release 1.1, 10 ps in ``func`` mode and 15 ps in ``shift`` mode, on placement estimates and again on the global routes. Its least sign-off hold slack, 8.7 ps in ``shift`` mode at FF from ``ahb_hwdata[17]`` into a ``quarter_clk`` register, lies on a path that the shift-mode repair times with its 15 ps. The aim is at most 4,400 hold cells in all, half of release 1.1's, in at most half of their area.
+
+Every hold repair mends only the ends that miss its margin. By default the repair also pads ends that meet the margin narrowly, to keep something in hand for the wires still to come. In the trials of run r15 that padding was almost half of the cells: 3,792 on the global routes with it and 2,092 without. The later stages catch what the wires take instead. On the routed and extracted layout one ECO stage for each mode repairs the ends that still miss 9.5 ps, a little over release 1.1's least sign-off hold slack; it moves no placed cell and routes only the nets that it changed. Run r15's first routed layout, repaired with padding and without the ECO, left one end in ``func`` mode and three in ``shift`` mode below 8.7 ps in sign-off, all from ports at FF.
 
 Measurement
 ~~~~~~~~~~~

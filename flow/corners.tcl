@@ -103,14 +103,16 @@ proc report_stage {stage {extra {}}} {
 
 # Hold repair with the delay cells of the settings' hold_cells alone: the
 # other buffers are barred while it runs, and the usual cell choice is put
-# back after it.
+# back after it. Only the ends that miss the margin are repaired, without
+# padding in hand at the others: each later stage repairs what its wires
+# take, down to the ECO on the extracted layout.
 proc repair_hold {margin} {
     if {[llength $::hold_cells] > 0} {
         set buffers [get_lib_cells */BUF*]
         set_dont_use $buffers
         unset_dont_use [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
     }
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -hold_missed_only
     if {[llength $::hold_cells] > 0} {
         unset_dont_use $buffers
         restrict_cells

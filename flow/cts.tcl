@@ -86,6 +86,33 @@ foreach {clock gate} $divided_gates {
 }
 report_branches "after the delays"
 
+# A tree buffer with many loads gives slow edges at all of them: where the
+# slowest load's slew on the estimate passes the resize limit, the buffer
+# becomes the largest clock buffer, which keeps the tree's stages as they are.
+proc resize_slow_clock_drivers {} {
+    set strongest [[ord::get_db] findMaster $::clock_root_buffer]
+    set resized 0
+    foreach driver [dict get [trace_clock_tree $::root_net] drivers] {
+        lassign $driver inst net
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUF} $master] || $master eq $::clock_root_buffer} {
+            continue
+        }
+        set slowest 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set slowest [expr {max($slowest, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+            }
+        }
+        if {$slowest > $::clock_slew_resize} {
+            $inst swapMaster $strongest
+            incr resized
+        }
+    }
+    estimate_parasitics -placement
+    puts "tree buffers resized for slew: $resized"
+}
+
 # A net of the tree whose loads lie far from its driver gives a slow edge
 # at the far loads. Those loads whose slew on the estimate passes the
 # split limit get a buffer of their own at their centre, which shortens
@@ -125,6 +152,7 @@ proc split_slow_clock_nets {} {
     puts "clock nets split for slew: $split"
 }
 if {$clock_slew_split > 0} {
+    resize_slow_clock_drivers
     split_slow_clock_nets
     report_branches "after the slow nets"
 }

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 source $flow_dir/clock_tree.tcl
 source_settings cts
-load_corner_stage 11_route
+load_corner_stage 13_eco_shift
 set ::clock_tree_built 1
 read_constraints
 

@@ -43,7 +43,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set restitch_chains 1
 set tree_chain_file scan_chains_tree.txt
 
-# Slew on the placement estimate above which the far loads of a tree net get
-# a buffer of their own, in ps; the routed tree came out about 13 ps faster
-# than the estimate at the slowest pins. 0 splits none.
+# Slew on the placement estimate above which a tree buffer becomes the
+# largest clock buffer, and above which the far loads of a tree net get a
+# buffer of their own, in ps; the routed tree came out about 13 ps faster
+# than the estimate at the slowest far loads, but not at loads slowed by a
+# weak driver. A split limit of 0 changes neither.
+set clock_slew_resize 50
 set clock_slew_split 60

@@ -13,3 +13,8 @@ foreach flavor {L R SL} {
 
 # detailed routing
 set route_iterations 64
+
+# hold repair on the extracted routed layout, in ps: a little over release
+# 1.1's least sign-off hold slack of 8.7 ps, since sign-off extracts afresh
+set eco_hold_margin(func) 9.5
+set eco_hold_margin(shift) 9.5
