@@ -6,15 +6,16 @@ ROUTE_ENV = $(LAYOUT_ENV) CTS_ARGS="$(CTS_ARGS)" EXTRACT_ARGS="$(EXTRACT_ARGS)"
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/settings/corners.tcl flow/clock_tree.tcl
 
 # A stage runs again only when the content of its inputs or options changes,
-# as in layout.mk; the fourth argument names other constraints.
+# as in layout.mk; the fourth argument names other constraints, the fifth
+# other settings of the stage's environment.
 define route_stage
 $(LAYOUT_DIR)/$(1).sum: $(ROUTE_COMMON) flow/$(2).tcl $(3) layout-always
 	@mkdir -p $(LAYOUT_DIR)/logs
-	@{ sha256sum $(ROUTE_COMMON) flow/$(2).tcl $(3); echo "$(CTS_ARGS) $(EXTRACT_ARGS) $(4)"; } > $$@.new
+	@{ sha256sum $(ROUTE_COMMON) flow/$(2).tcl $(3); echo "$(CTS_ARGS) $(EXTRACT_ARGS) $(4) $(5)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
-	$(ROUTE_ENV) $(if $(4),SDC_FILES="$(4)") laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/$(2).tcl \
+	$(ROUTE_ENV) $(if $(4),SDC_FILES="$(4)") $(5) laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/$(2).tcl \
 	    > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 
@@ -42,7 +43,13 @@ $(eval $(call route_stage,10_global_route,global_route,flow/settings/cts.tcl flo
 route: $(LAYOUT_DIR)/11_route.odb
 finish: $(LAYOUT_DIR)/final.odb
 $(eval $(call route_stage,11_route,route,flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/10_global_route.odb))
-$(eval $(call route_stage,final,finish,flow/settings/cts.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/11_route.odb))
+
+# hold repair on the extracted routed layout, each mode in a stage of its own
+.PHONY: eco
+eco: $(LAYOUT_DIR)/13_eco_shift.odb
+$(eval $(call route_stage,12_eco_func,eco,flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/11_route.odb,,ECO_MODE=func ECO_STAGE=12_eco_func ECO_FROM=11_route))
+$(eval $(call route_stage,13_eco_shift,eco,flow/settings/cts.tcl flow/settings/route.tcl $(SHIFT_SDC_INPUTS) $(LAYOUT_DIR)/12_eco_func.odb,constraints/shift.sdc,ECO_MODE=shift ECO_STAGE=13_eco_shift ECO_FROM=12_eco_func))
+$(eval $(call route_stage,final,finish,flow/settings/cts.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/13_eco_shift.odb))
 
 # GDS: the routed DEF with the kit's cell layouts, streamed by the open layout viewer
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/stream_gds.py
