@@ -1,7 +1,7 @@
 Cobh-DTE integration notes
 ==========================
 
-Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. This is the manual of release 1.1 (commit 506e23a), whose layout and views are those of release 1.0 (commit 9d19c6b). The figures below come from run r06 (commit cbc225a), whose views ``make handoff`` built from a layout equal to that of run r05, and the cluster's read of the views from run r07 (commit 488ef3d) on the same layout. Runs r09 and r13 of the two releases rebuilt that layout with the same checksums and built and read the views again.
+Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. This is the manual of release 1.2, whose layout is new. The RTL, the synthesized netlist and the placement are those of release 1.1, and the clock tree, the hold cells and the routing were built again (design specification, section "Clock trees"). The figures below come from run r16, which built that layout and measured it, and ``make handoff`` built the views from it and read them in the same run r16.
 
 Views
 -----
@@ -49,14 +49,14 @@ Power
 
 ``VDD`` and ``VSS`` are 19 vertical M9 straps each, 1.6 um wide at a pitch of 10.8 um, with horizontal M8 straps below them. The cluster connects to the M9 straps from above.
 
-The block's static IR drop, with every M9 strap taken as an ideal supply, is 2.52% on ``VDD`` and 2.62% (18.4 mV of 0.7 V) on ``VSS``, at the 160.1 mW of the sign-off workload at the typical corner (run r06). Of that power, 138.6 mW are the 18 register files: the power that the kit's macro Liberty gives, plus 3 mW on every register file from the limits, the two FIFO macros included, for which the specification gives 2 mW. The block therefore leaves 0.38% of the specification's 3% (about 2.7 mV) to the cluster's and the die's grids, if the limit is one for all levels. The figure is an estimate, because the register files have no power model of their own. At the specification's 3 mW per dictionary macro and 2 mW per FIFO macro alone the block would draw about 74 mW.
+The block's static IR drop, with every M9 strap taken as an ideal supply, is 2.52% on ``VDD`` and 2.62% (18.3 mV of 0.7 V) on ``VSS``, at the 158.8 mW of the sign-off workload at the typical corner (run r16). Of that power, 138.6 mW are the 18 register files: the power that the kit's macro Liberty gives, plus 3 mW on every register file from the limits, the two FIFO macros included, for which the specification gives 2 mW. The block therefore leaves 0.38% of the specification's 3% (about 2.7 mV) to the cluster's and the die's grids, if the limit is one for all levels. The figure is an estimate, because the register files have no power model of their own. At the specification's 3 mW per dictionary macro and 2 mW per FIFO macro alone the block would draw about 72 mW.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` is the only functional clock port. The block divides it into ``half_clk`` and ``quarter_clk`` with clock gates that pass every second and every fourth ``core_clk`` pulse, so each divided clock rises with a ``core_clk`` edge and is high for one ``core_clk`` phase. ``div_sync``, timed as an input on ``core_clk``, aligns the divided edges with the cluster's dividers (interface specification, section "Clocks"). The cluster asserts it at the edge where its own divide-by-4 wraps, and from then on every fourth ``core_clk`` edge is a ``quarter_clk`` edge and every second one a ``half_clk`` edge, in the block and in the cluster alike. The cluster's constraints (section "Timing views") define the cluster's divided clocks in that phase.
 
-The insertion delay from the ``core_clk`` pin to the registers averages 354.8 ps at the slow corner in functional mode, against the specification's 350 ps, and 433.2 and 414.8 ps on the ``half_clk`` and ``quarter_clk`` branches against 420 ps (the project's clock measurement, run r05). Sign-off's mean arrival at the port registers alone is 344.8, 423.3 and 406.0 ps (run r06). The cluster balances its tree to the block's pin with these figures. The views state the spread of the tree from the pin as minimum and maximum clock tree paths.
+The insertion delay from the ``core_clk`` pin to the registers averages 352.0 ps at the slow corner in functional mode, against an aim of 350 ps, and 410.7 and 390.4 ps on the ``half_clk`` and ``quarter_clk`` branches against an aim of 410 ps (the project's clock measurement, run r16). The specification asks 420 ps of the divided clocks. Their trees aim 10 ps lower, so that the crossing flops stay within the specification's 80 ps of the ``core_clk`` flops (design specification, section "Clock trees"). ``quarter_clk`` comes out 19.6 ps under its aim, and every mean lies within 10% of the specification's figure. Sign-off's mean arrival at the port registers alone is 342.2, 401.2 and 381.5 ps (run r16). The cluster balances its tree to the block's pin with these figures. The views state the spread of the tree from the pin as minimum and maximum clock tree paths.
 
 .. list-table::
    :header-rows: 1
@@ -66,21 +66,21 @@ The insertion delay from the ``core_clk`` pin to the registers averages 354.8 ps
      - clock tree path, maximum
      - minimum period
    * - func, SS
-     - 262 to 321 ps
-     - 470 to 549 ps
-     - 1,026 ps
+     - 287 to 346 ps
+     - 404 to 476 ps
+     - 1,016 ps
    * - func, FF
-     - 155 to 194 ps
-     - 273 to 318 ps
+     - 167 to 205 ps
+     - 238 to 282 ps
      - 562 ps
    * - shift, SS
-     - 256 to 312 ps
-     - 465 to 542 ps
-     - 2,995 ps
+     - 283 to 340 ps
+     - 401 to 471 ps
+     - 2,971 ps
    * - shift, FF
-     - 152 to 188 ps
-     - 270 to 314 ps
-     - 1,592 ps
+     - 165 to 202 ps
+     - 236 to 280 ps
+     - 1,581 ps
 
 The ranges run over the input slew at the clock pin, from none to 319 ps.
 
@@ -105,7 +105,7 @@ Every port is related to ``core_clk`` in the functional views and to ``scan_clk`
 
 The files name the block's instance ``u_dte`` and take the divided clocks from ports ``half_clk`` and ``quarter_clk``, as the wrapper below has them. The script writes them for the cluster's own names with ``--instance``, ``--core-clock``, ``--half-clock`` and ``--quarter-clock``. It writes a multicycle path only where a router session on the final layout (``flow/port_clocks.tcl``) finds every register, clock gate and macro that launches or captures the port on the port's own divided clock, and it stops on any other port. The AHB-Lite inputs that the slave ignores reach no register and get no multicycle path.
 
-The views were read as the cluster would read them. A wrapper (``flow/cluster_wrapper.py``) holds the timing view of the block and one ``DFFHQNx1_ASAP7_75t_R`` at every port of each group, on the cluster's clock of that group, and ``make cluster-read`` times it with the cluster's constraints in one router session for each mode and corner (``flow/cluster_read.tcl``). The clocks are ideal, and at an ideal clock the timer takes the view's clock tree path off its arcs, as for a cluster whose tree is balanced to the block's. For each group the read gives the latest arrival at the block's output pins against the divided period less the outside budget, and the block's required time at its input pins against the outside budget, both counted from the cluster's launching edge. It fails on a negative margin or slack, and on a group without a timed port. ``make cluster-read-bad`` reads the functional view with the multicycle paths taken out and passes only if the trace and AHB-Lite groups fail their budgets. The functional read of run r07 is as follows, in ps.
+The views were read as the cluster would read them. A wrapper (``flow/cluster_wrapper.py``) holds the timing view of the block and one ``DFFHQNx1_ASAP7_75t_R`` at every port of each group, on the cluster's clock of that group, and ``make cluster-read`` times it with the cluster's constraints in one router session for each mode and corner (``flow/cluster_read.tcl``). The clocks are ideal, and at an ideal clock the timer takes the view's clock tree path off its arcs, as for a cluster whose tree is balanced to the block's. For each group the read gives the latest arrival at the block's output pins against the divided period less the outside budget, and the block's required time at its input pins against the outside budget, both counted from the cluster's launching edge. It fails on a negative margin or slack, and on a group without a timed port. ``make cluster-read-bad`` reads the functional view with the multicycle paths taken out and passes only if the trace and AHB-Lite groups fail their budgets. The functional read of run r16 is as follows, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -119,69 +119,69 @@ The views were read as the cluster would read them. A wrapper (``flow/cluster_wr
      - hold slack, FF
    * - retirement inputs
      - 600
-     - required at 892.0
+     - required at 895.4
      - 600.0
-     - 824.4
-     - 323.5
-     - 160.6
+     - 808.4
+     - 245.6
+     - 117.2
    * - ``div_sync``
      - 500
-     - required at 935.5
+     - required at 967.0
      - 500.0
-     - 854.5
-     - 380.0
-     - 192.0
+     - 900.0
+     - 238.9
+     - 120.7
    * - ``trace_ready``
      - 1,000
-     - required at 1,683.1
+     - required at 1,777.0
      - 1,000.0
-     - 1,613.4
-     - 381.4
-     - 180.4
+     - 1,708.4
+     - 261.4
+     - 127.9
    * - ``trace_valid``, ``trace_data``
      - 1,000
-     - arrival 224.7
+     - arrival 255.9
      - 1,222.0
-     - 1,901.3
-     - 271.1
-     - 135.7
+     - 1,870.3
+     - 224.4
+     - 111.8
    * - AHB-Lite inputs
      - 1,800
-     - required at 3,532.0
+     - required at 3,551.2
      - 1,800.0
-     - 3,464.5
-     - 329.5
-     - 148.3
+     - 3,480.9
+     - 247.1
+     - 114.4
    * - AHB-Lite outputs
      - 1,800
-     - arrival 153.5
+     - arrival 195.4
      - 2,644.0
-     - 4,128.8
-     - 245.4
-     - 128.4
+     - 4,086.7
+     - 199.8
+     - 104.6
    * - scan inputs
      - 555
-     - required at 892.0
+     - required at 872.5
      - 555.0
-     - 824.3
-     - 318.0
-     - 155.0
+     - 805.7
+     - 241.6
+     - 113.8
    * - scan outputs
      - 555
-     - arrival 176.7
+     - arrival 239.9
      - 556.0
-     - 872.7
-     - 153.4
-     - 71.0
+     - 809.1
+     - 149.8
+     - 69.0
 
-In shift mode every group has at least 6,321 ps of margin on the tester's budget, and the least hold slack is 71.0 ps (scan outputs at FF). The timer takes the view's latest clock tree path (470 ps at SS) off the arcs that launch and the earliest (262 ps) off the checks that capture, whereas the block's registers arrive at 335 ps on ``core_clk``, 413 ps on ``half_clk`` and 396 ps on ``quarter_clk`` on average. Against a tree balanced to those averages, the read is optimistic by up to 151 ps on input setup, 136 ps on input hold and 136 ps on output arrival at SS. Every margin in the table is larger than that.
+In shift mode every group has at least 6,340 ps of margin on the tester's budget, and the least hold slack is 69.0 ps (scan outputs at FF). The timer takes the view's latest clock tree path (404 ps at SS) off the arcs that launch and the earliest (287 ps) off the checks that capture, whereas the block's registers arrive at 332 ps on ``core_clk``, 390 ps on ``half_clk`` and 371 ps on ``quarter_clk`` on average. Against a tree balanced to those averages, the read is optimistic by up to 104 ps on input setup, 72 ps on input hold and 72 ps on output arrival at SS. Every figure at SS in the table is larger than that. The two paths now lie closer to the register means than in release 1.1, so the read is less optimistic than it was.
 
-The ports without arcs are ``scan_en`` and ``scan_mode`` (constant in each mode by case analysis), the clock of the other mode, and the AHB-Lite inputs that the slave ignores (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``). The Liberty area is the die area (31,089.6 um\ :sup:`2`), which the view writer takes from the layout, so that the cluster counts the block's footprint. The cells and macros take 16,964 um\ :sup:`2` of it.
+The ports without arcs are ``scan_en`` and ``scan_mode`` (constant in each mode by case analysis), the clock of the other mode, and the AHB-Lite inputs that the slave ignores (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``). The Liberty area is the die area (31,089.6 um\ :sup:`2`), which the view writer takes from the layout, so that the cluster counts the block's footprint. The cells and macros take 16,386 um\ :sup:`2` of it.
 
 Margins at the ports
 --------------------
 
-The cluster inherits the block's slack at its ports. The table gives sign-off's figures of run r06 in ps, at the block's own port budgets (those of the specification, and the tester's 2,500 ps each way in shift mode). For an output it is the worst slack at its pins, and for an input the least slack among the endpoints whose worst path starts at one of its pins. Hold is worst at FF in both modes.
+The cluster inherits the block's slack at its ports. The table gives sign-off's figures of run r16 in ps, at the block's own port budgets (those of the specification, and the tester's 2,500 ps each way in shift mode). For an output it is the worst slack at its pins, and for an input the least slack among the endpoints whose worst path starts at one of its pins. Hold is worst at FF in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -192,52 +192,52 @@ The cluster inherits the block's slack at its ports. The table gives sign-off's 
      - shift setup, SS
      - shift hold, FF
    * - retirement inputs
-     - 166.9
-     - 23.5
-     - 6,885.9
-     - 25.9
+     - 205.4
+     - 12.8
+     - 6,923.3
+     - 15.3
    * - ``div_sync``
-     - 319.3
-     - 45.6
-     - 6,938.4
-     - 47.9
+     - 377.8
+     - 17.5
+     - 6,995.6
+     - 20.0
    * - ``trace_ready``
-     - 456.3
-     - none (see below)
-     - 6,547.9
-     - 34.7
+     - 606.5
+     - 69.1
+     - 6,677.5
+     - 20.4
    * - ``trace_valid``, ``trace_data``
-     - 864.7
-     - 60.9
-     - 6,828.8
-     - 102.4
+     - 876.3
+     - 62.0
+     - 6,860.8
+     - 92.2
    * - AHB-Lite inputs
-     - 1,494.6
-     - 63.5
-     - 6,171.2
-     - 8.7
+     - 1,752.0
+     - 52.7
+     - 6,225.7
+     - 9.8
    * - AHB-Lite outputs
-     - 2,273.8
-     - 61.2
-     - 6,901.3
-     - 96.2
+     - 2,276.2
+     - 63.0
+     - 6,926.3
+     - 85.9
    * - ``scan_in``
-     - 209.0
-     - 17.0
-     - 6,883.1
-     - 19.3
+     - 229.2
+     - 10.7
+     - 6,902.0
+     - 13.2
    * - ``scan_out``
-     - 193.5
-     - 45.9
-     - 6,872.6
-     - 44.1
+     - 185.3
+     - 53.8
+     - 6,865.4
+     - 51.6
    * - resets (bound of one ``core_clk`` period)
-     - 1,017.7
+     - 1,018.9
      - no hold check
-     - 1,017.7
+     - 1,018.9
      - no hold check
 
-No endpoint's worst hold path in functional mode starts at ``trace_ready``, so sign-off's endpoint figures give it no hold slack. The wrapper read above gives it 180.4 ps at FF. The least hold slack of the block, 8.7 ps, is at an AHB-Lite input in shift mode at FF, where the tester's budget has no minimum delay. The smallest functional margins are 166.9 ps of setup on the retirement inputs beyond their 600 ps budget and 17.0 ps of hold on the scan inputs. A cluster whose wires to these pins take more than their budget, or arrive earlier than the budget's minimum, must keep within these margins.
+In release 1.1 no endpoint's worst hold path in functional mode started at ``trace_ready``, and sign-off gave the port no hold slack. In release 1.2 the read enable of a FIFO macro has its worst hold path from ``trace_ready``, which gives the port 69.1 ps at FF, and the wrapper read above gives it 127.9 ps. The least hold slack at a port, 9.8 ps, is at an AHB-Lite input in shift mode at FF, where the tester's budget has no minimum delay. The least hold slack of the block is no longer at a port. It is 9.5 ps at FF in both modes, inside the block at a register file's read address. The smallest functional margins are 205.4 ps of setup on the retirement inputs beyond their 600 ps budget and 10.7 ps of hold on the scan inputs. A cluster whose wires to these pins take more than their budget, or arrive earlier than the budget's minimum, must keep within these margins.
 
 Scan
 ----
@@ -247,4 +247,4 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,063 t
 What is not covered
 -------------------
 
-The views were checked against the layout and against each other, and read through a wrapper with the cluster's constraints, but the block's timing in the views has not been compared with a flat analysis of the block inside a cluster. The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate.
+The views were checked against the layout and against each other, and read through a wrapper with the cluster's constraints, but the block's timing in the views has not been compared with a flat analysis of the block inside a cluster. The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate. Sign-off's figures of run r16 come from its placement, routing, timing, power and IR checks on the final layout. Its other checks, and the failing cases of the view checks (``make handoff-check-bad`` and ``make cluster-read-bad``), were not run again on this layout.

@@ -513,7 +513,7 @@ The size figure is the count of placed instances after placement and its repair,
 
 Each skid entry holds about 110 flops with their gate and select logic, about 225 cells, so each unit of ``SKID_DEPTH`` was planned to move the total by 8 x 225 = 1,800 cells. The first synthesis gave about 58,500 instances at depth 1 and 1,100 to 2,000 more for each further unit, so the table above was low by about 10%, and no depth brings the figure to 50,000. ``SKID_DEPTH`` is therefore 1, the depth nearest 50,000, and the planned size is corrected to about 58,500 instances from synthesis. Record groups (see Formatter and packer) later added a wider group register and a 124-bit shift into the open word, about 4,400 instances, so the planned size is now about 63,000 instances from synthesis and about 66,000 after placement repair. The design is neither padded nor cut to reach a size.
 
-The specification's 50,000 placed instances is therefore an estimate, and the planned size is about 63,000 instances from synthesis. Sign-off's size check holds the synthesized count to at most 1.5 times the planned cell count of the limits (100,000 cells). Run r05 synthesized 62,845 cells, placement and its repair gave 66,366 instances, and the final layout has 77,614 placed instances (sign-off's count), of which the clock tree and its balancing buffers and 8,836 hold cells make most of the growth since placement.
+The specification's 50,000 placed instances is therefore an estimate, and the planned size is about 63,000 instances from synthesis. Sign-off's size check holds the synthesized count to at most 1.5 times the planned cell count of the limits (100,000 cells). Run r05 synthesized 62,845 cells, placement and its repair gave 66,366 instances, and the final layout has 77,614 placed instances (sign-off's count), of which the clock tree and its balancing buffers and 8,836 hold cells make most of the growth since placement. The clock plan of release 1.2 brings the final layout to 70,916 instances by the flow's own count (77,632 for release 1.1 by the same count), with 2,097 hold cells (run r16).
 
 Protocol models
 ---------------
