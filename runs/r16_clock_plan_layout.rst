@@ -41,9 +41,9 @@ The ECO stages on the extracted layout resized one cell in ``func`` mode, where 
    * - shift paths within one leaf net
      - 9,345 of 17,037
      - 15,802 of 17,037
-   * - placed instances, utilization (the flow's count)
-     - 77,632, 57.7%
-     - 70,916, 55.8%
+   * - placed instances, utilization (sign-off's placement figures)
+     - 77,614, 58.2%
+     - 70,898, 56.2%
 
 Sign-off's checks of this run passed, and their figures were recorded into ``runs/signoff.csv``. ``r16_signoff.txt`` beside this record holds their lines.
 
