@@ -197,12 +197,12 @@ endef
 drc-unsampled:
 	$(call drc_windows,$(DRC_PASSED),$(DRC_CUT_DIR)/passed,)
 	$(call drc_windows,$(DRC_UNSAMPLED),$(DRC_CUT_DIR)/unsampled,)
-	$(PYTHON_EXE) flow/drc_compare.py --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
+	$(PYTHON_EXE) flow/drc_compare.py --def $(LAYOUT_DIR)/final.def --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
 	    --unchecked $(foreach window,$(DRC_UNSAMPLED),$(DRC_CUT_DIR)/unsampled/window_$(subst .,_,$(window)).lyrdb)
 
 drc-unsampled-bad: drc-unsampled
 	$(call drc_windows,$(firstword $(DRC_UNSAMPLED)),$(DRC_CUT_DIR)/bad,--defect)
-	@if $(PYTHON_EXE) flow/drc_compare.py --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
+	@if $(PYTHON_EXE) flow/drc_compare.py --def $(LAYOUT_DIR)/final.def --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
 	    --unchecked $(DRC_CUT_DIR)/bad/*.lyrdb > $(DRC_CUT_DIR)/bad/compare.log 2>&1; then \
 	  cat $(DRC_CUT_DIR)/bad/compare.log; echo "M3 wires below the minimum width passed"; exit 1; fi
 	@grep FAIL $(DRC_CUT_DIR)/bad/compare.log
