@@ -601,3 +601,8 @@ Release 1.1
 -----------
 
 Release 1.1 is commit 506e23a. It keeps the RTL of the freeze and the layout of release 1.0: the bench's open cases and the further DRC draws found no design fault, so no ECO was made. It adds bench runs, a proof of the skid's pending term, the bench's deliberate faults in sign-off, and the DRC windows that sign-off's draws never reached. Run r13 built it from a clean checkout and signed it off with ``make signoff`` and the sign-off command's release bars, with the layout checksums of release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL of the freeze, the synthesized netlist and the placement, and builds the clock tree, hold repair and routing from the clock plan of this release (see Clock trees), reviewed before its layout runs (review findings C1 to C11). Its layout is that of run r16; its release runs are recorded in runs/.
