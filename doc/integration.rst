@@ -247,4 +247,4 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,063 t
 What is not covered
 -------------------
 
-The views were checked against the layout and against each other, and read through a wrapper with the cluster's constraints, but the block's timing in the views has not been compared with a flat analysis of the block inside a cluster. The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate. Sign-off's figures of run r16 come from its placement, routing, timing, power and IR checks on the final layout. The release run r17 ran every sign-off check and the failing cases of the view checks (``make handoff-check-bad`` and ``make cluster-read-bad``) on the same layout, and all of them passed.
+The views were checked against the layout and against each other, and read through a wrapper with the cluster's constraints, but the block's timing in the views has not been compared with a flat analysis of the block inside a cluster. The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate. Sign-off's figures of run r16 come from its placement, routing, timing, power and IR checks on the final layout. The release runs r17 to r19 ran every sign-off check and the failing cases of the view checks (``make handoff-check-bad`` and ``make cluster-read-bad``) on the same layout, and all of them passed; run r19 signed release 1.2 off.

@@ -605,4 +605,4 @@ Release 1.1 is commit 506e23a. It keeps the RTL of the freeze and the layout of 
 Release 1.2
 -----------
 
-Release 1.2 keeps the RTL of the freeze, the synthesized netlist and the placement, and builds the clock tree, hold repair and routing from the clock plan of this release (see Clock trees), reviewed before its layout runs (review findings C1 to C11). Its layout is that of run r16; its release runs are recorded in runs/.
+Release 1.2 keeps the RTL of the freeze, the synthesized netlist and the placement, and builds the clock tree, hold repair and routing from the clock plan of this release (see Clock trees), reviewed before its layout runs (review findings C1 to C11). Release 1.2 is commit 3e3d695. Its layout is that of run r16, and run r19 built it from a clean checkout and signed it off with ``make signoff`` and the sign-off command's release bars, with the same layout checksums.
