@@ -20,9 +20,14 @@ GROUPS = [
     ("trace", ["trace_valid", "trace_data", "trace_ready"], "half_clk", ["input", "output"]),
     ("ahb", ["ahb_*"], "quarter_clk", ["input", "output"]),
     ("scan", ["scan_in", "scan_out"], "core_clk", ["input", "output"]),
+    ("reset", ["*_rst_n"], "core_clk", ["input"]),
 ]
+# groups without a budget: their pins are bounded by a maximum delay
+UNBUDGETED = {"reset"}
 SHIFT_CLOCK = "scan_clk"
 CORE_CLOCK = "core_clk"
+# the block's bound on the wire from a reset pin to its synchronizer, one core_clk period, in ps
+CORE_PERIOD = 1111
 
 PHASE = ("A div_sync seen at core_clk edge k loads the block's phase counter (dte_clocks phase) with 1 after"
          " edge k+1, so its half_clk gate passes edge k+2 and every second edge from there, and its quarter_clk"
@@ -105,6 +110,11 @@ def port_groups(mode, ports, limits_path, config_path):
                 groups.append({"name": name, "direction": direction, "clock": clock,
                                "period": clocks[clock]["period"], "budget": None, "ports": []})
                 continue
+            if name in UNBUDGETED:
+                groups.append({"name": name, "direction": direction, "clock": clock,
+                               "period": clocks[clock]["period"], "budget": None,
+                               "ports": sorted(members, key=port_key)})
+                continue
             budgets = {port_budget(port, direction, mode, entries) for port in members}
             if None in budgets or len(budgets) != 1:
                 sys.exit(f"{name} {direction}s: no single budget in {mode} mode ({sorted(map(str, budgets))})")
@@ -143,6 +153,41 @@ def read_port_clocks(path):
         return {row["port"]: row for row in csv.DictReader(table)}
 
 
+# The on-chip variation of sign-off (5%, as the requirements give it), and
+# twice that on the register files, whose Liberty is typical only (design
+# specification, section "Memories").
+OCV = 0.05
+MACRO_DERATES = {"fakeregfile_128x64": 0.10}
+
+
+def common_lines(args, mode_values, groups, ports, clocks):
+    """Mode pins, on-chip variation and the resets' bound, alike in both modes."""
+    scan_mode, scan_enable = mode_values
+    lines = ["# the block's mode: scan_mode selects the clock at the block's root mux, scan_en the flops' scan inputs",
+             f"set_case_analysis {scan_mode} {object_query(args.scan_mode)}",
+             f"set_case_analysis {scan_enable} {object_query(args.scan_enable)}", ""]
+    lines += ["# On-chip variation on every cell and wire of the cluster, and twice that on the register files.",
+              "# Read flat, the block's cells and wires take it like any other. The block's timing view takes it",
+              "# on its delay arcs, which are nominal, while its setup and hold checks already hold the block's",
+              "# own (late data against early clock, and the other way), which no derate of a check could give."]
+    for kind in ("cell_delay", "net_delay"):
+        lines += [f"set_timing_derate -early {1 - OCV:.2f} -{kind}", f"set_timing_derate -late {1 + OCV:.2f} -{kind}"]
+    for master, derate in MACRO_DERATES.items():
+        lines += [f"set_timing_derate -early {1 - derate:.2f} -cell_delay [get_lib_cells -quiet */{master}]",
+                  f"set_timing_derate -late {1 + derate:.2f} -cell_delay [get_lib_cells -quiet */{master}]"]
+    lines.append("")
+    resets = [port for group in groups if group["name"] == "reset" for port in group["ports"]]
+    if resets:
+        bound = clocks.get(CORE_CLOCK, {}).get("period") or CORE_PERIOD
+        through = " ".join(pin_patterns(resets, ports, args.instance))
+        lines += ["# The resets are asynchronous at the block's pins, and each goes into the first stage of a",
+                  "# two-flop synchronizer on its own clock (reset_sync), as the block's constraints bound them:",
+                  "# the wire to the first stage within one core_clk period, and no hold check.",
+                  f"set_max_delay -ignore_clock_latency {bound} -through [get_pins {{{through}}}]",
+                  f"set_false_path -hold -through [get_pins {{{through}}}]", ""]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="the cluster's constraints for the block's ports")
     parser.add_argument("--mode", choices=("func", "shift"), required=True)
@@ -156,6 +201,8 @@ def main():
     parser.add_argument("--half-clock", default="half_clk", help="the output of the cluster's divide-by-2")
     parser.add_argument("--quarter-clock", default="quarter_clk", help="the output of the cluster's divide-by-4")
     parser.add_argument("--scan-clock", default=SHIFT_CLOCK, help="the cluster's scan_clk port or pin")
+    parser.add_argument("--scan-mode", default="scan_mode", help="the cluster's net into the block's scan_mode pin")
+    parser.add_argument("--scan-enable", default="scan_en", help="the cluster's net into the block's scan_en pin")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -178,9 +225,10 @@ def main():
                   f"set_clock_uncertainty -hold {clock['hold']} [get_clocks {SHIFT_CLOCK}]", "",
                   "# tester budgets outside the block, every port on scan_clk"]
         for group in groups:
-            if group["ports"]:
+            if group["ports"] and group["budget"] is not None:
                 lines.append(f"#   {group['name']} {group['direction']}s: {group['budget']}")
         lines.append("")
+        lines += common_lines(args, mode_values=(1, 1), groups=groups, ports=ports, clocks=clocks)
         with open(args.out, "w") as out:
             out.write("\n".join(lines))
         print(f"{args.out}: {SHIFT_CLOCK}, {len(groups)} port groups")
@@ -210,9 +258,11 @@ def main():
 
     lines += ["# outside budgets at the block's pins"]
     for group in groups:
-        if group["ports"]:
+        if group["ports"] and group["budget"] is not None:
             lines.append(f"#   {group['name']} {group['direction']}s: {group['budget']} on {group['clock']}")
     lines.append("")
+
+    lines += common_lines(args, mode_values=(0, 0), groups=groups, ports=ports, clocks=clocks)
 
     # Divided ports: every register that launches or captures one must be on
     # the group's own clock, or no multicycle path may cover the port.

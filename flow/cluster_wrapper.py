@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--instance", default=INSTANCE)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--groups", required=True, help="Tcl list of the port groups, for the read")
+    parser.add_argument("--spef", required=True, help="the wrapper's parasitics, for the flat read")
     args = parser.parse_args()
 
     cell, pins, _ = read_liberty(args.liberty)
@@ -52,6 +53,11 @@ def main():
         buses.setdefault(base_name(port), []).append(port)
     widths = {bus: len(bits) for bus, bits in buses.items() if len(bits) > 1 or bits[0] != bus}
 
+    # Each launching flop takes its own data input: flops with one input
+    # would carry one signal, which the timer then counts as switching
+    # together at every gate that two of them reach.
+    launches = sum(len(group["ports"]) for group in groups if group["direction"] == "input")
+    widths["launch_data"] = launches
     lines = [f"// written by flow/cluster_wrapper.py from {args.liberty}",
              f"module {module} ({', '.join(outside + ['launch_data'])});"]
     for name in outside + ["launch_data"]:
@@ -64,18 +70,59 @@ def main():
         lines.append(f"    wire {width}{bus};")
     lines.append("")
 
+    # the wrapper's nets: driver first, then the loads, as instance:pin or port
+    nets = {}
+    clocked = {clock: [] for clock in clocks}
+    launch = 0
     for group in groups:
         for port in group["ports"]:
             clock = group["clock"]
+            clocked[clock].append(f"{flop_name(group['direction'], port)}:CLK")
             if group["direction"] == "input":
-                lines.append(f"    {args.flop} {flop_name('input', port)} (.CLK({clock}), .D(launch_data), .QN({port}));")
+                lines.append(f"    {args.flop} {flop_name('input', port)} (.CLK({clock}), .D(launch_data[{launch}]),"
+                             f" .QN({port}));")
+                nets[port] = [f"{flop_name('input', port)}:QN", f"{args.instance}:{port}"]
+                nets[f"launch_data[{launch}]"] = [f"launch_data[{launch}]", f"{flop_name('input', port)}:D"]
+                launch += 1
             else:
                 lines.append(f"    {args.flop} {flop_name('output', port)} (.CLK({clock}), .D({port}), .QN());")
+                nets[port] = [f"{args.instance}:{port}", f"{flop_name('output', port)}:D"]
     lines.append("")
     connections = ", ".join(f".{bus}({bus})" for bus in sorted(buses))
     lines += [f"    {args.design} {args.instance} ({connections});", "", "endmodule", ""]
     with open(args.netlist, "w") as out:
         out.write("\n".join(lines))
+
+    # Every wrapper net joins the block's pin by a resistor of no account, so
+    # that the block's parasitics of each port net, read under the instance,
+    # reach the driver outside the block.
+    ports = {}
+    for port in pins:
+        if port not in grouped:
+            ports[port] = "I"
+            nets[port] = [port, f"{args.instance}:{port}"] + clocked.pop(port, [])
+    for clock, loads in clocked.items():
+        ports[clock] = "I"
+        nets[clock] = [clock] + loads
+    for name in nets:
+        if name.startswith("launch_data["):
+            ports[name] = "I"
+    spef = [f"*SPEF \"ieee 1481-1999\"", f"*DESIGN \"{module}\"", "*DATE \"\"", "*VENDOR \"\"",
+            "*PROGRAM \"flow/cluster_wrapper.py\"", "*VERSION \"\"", "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"",
+            "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM",
+            "*L_UNIT 1 HENRY", "", "*PORTS"]
+    spef += [f"{port} {direction}" for port, direction in ports.items()]
+    spef.append("")
+    for name, (driver, *loads) in nets.items():
+        kind = "*P" if ":" not in driver else "*I"
+        spef += [f"*D_NET {name} 0", "*CONN", f"{kind} {driver} {'I' if kind == '*P' else 'O'}"]
+        spef += [f"*I {load} I" for load in loads]
+        spef += ["*CAP", f"1 {driver} 0", "*RES"]
+        spef += [f"{number} {driver} {load} 0.001" for number, load in enumerate(loads, start=1)]
+        spef += ["*END", ""]
+    with open(args.spef, "w") as out:
+        out.write(f"// written by flow/cluster_wrapper.py from {args.liberty}\n")
+        out.write("\n".join(spef))
 
     # {name direction clock period budget {{port flop timed} ...}}
     entries = []
@@ -83,10 +130,11 @@ def main():
         members = " ".join(f"{{{port} {flop_name(group['direction'], port)} {int(port in timed)}}}"
                            for port in group["ports"])
         entries.append(f"    {{{group['name']} {group['direction']} {group['clock']} {group['period']}"
-                       f" {group['budget'] if group['budget'] is not None else '{}'} {{{members}}}}}")
+                       f" {group['budget'] if group['budget'] is not None else '-'} {{{members}}}}}")
     with open(args.groups, "w") as out:
         out.write(f"# written by flow/cluster_wrapper.py from {args.liberty}\n")
         out.write(f"set cluster_top {module}\nset cluster_instance {args.instance}\n")
+        out.write(f"set cluster_flop {args.flop}\nset cluster_block_clock {view_clock}\n")
         out.write("set cluster_groups {\n" + "\n".join(entries) + "\n}\n")
     print(f"{args.netlist}: {module}, {sum(len(group['ports']) for group in groups)} flops in {len(groups)} groups")
 

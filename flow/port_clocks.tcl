@@ -33,6 +33,7 @@ proc capture_clocks {pin} {
 # Every register that launches an output or captures an input is listed, and
 # its clocks, whether or not a timed path reaches it; a port or a register
 # without a clock is listed as such.
+set port_registers {}
 set table [open $out_dir/ports_${mode}_$corner.csv w]
 puts $table "port,direction,registers,clocks,timed_clocks,register"
 foreach port [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]] {
@@ -72,16 +73,27 @@ foreach port [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] {
         }
     }
     set registers [lsort -unique $registers]
+    foreach register $registers {
+        dict set port_registers $register 1
+    }
     puts $table [join [list $port $direction [llength $registers] [join [lsort -unique $clocks] " "] \
         [join [lsort -unique $timed] " "] [lindex $registers 0]] ","]
 }
 close $table
 
-# mean clock arrival at the registers of each clock, to which the cluster balances its tree
+# Mean clock arrival at the registers of each clock, and at those of them that
+# launch or capture a port, midway between early and late: the latency of the
+# block's clock pin to which the cluster balances its tree.
 set table [open $out_dir/clocks_${mode}_$corner.csv w]
-puts $table "clock,mean_ps"
+puts $table "clock,registers,mean_ps,port_registers,port_mean_ps"
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    puts $table [format "%s,%.1f" $name [mean_clock_arrival $name]]
+    set sinks [dict get [::clock_arrival::sinks $name] $corner]
+    set at_ports [dict filter $sinks script {pin -} {
+        dict exists $port_registers [get_full_name [get_property $pin instance]]
+    }]
+    set port_mean [expr {[dict size $at_ports] ? [format %.1f [::clock_arrival::mean $at_ports]] : "none"}]
+    puts $table [format "%s,%d,%.1f,%d,%s" $name [dict size $sinks] [::clock_arrival::mean $sinks] \
+        [dict size $at_ports] $port_mean]
 }
 close $table
