@@ -23,44 +23,117 @@ $(HANDOFF_DIR)/$(TOP).lef: $(VIEW_INPUTS)
 HANDOFF_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib)) \
     $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/$(TOP).lef
 
-# the clocks of the registers that launch and capture every port, on the final
-# layout in functional mode, for the cluster's multicycle paths
+# the clocks of the registers that launch and capture every port, and the mean
+# arrival of each clock, on the final layout in each mode and corner
 CLUSTER_DIR ?= $(HANDOFF_DIR)/cluster
-$(CLUSTER_DIR)/ports_func_SS.csv: $(VIEW_INPUTS) flow/port_clocks.tcl
+CLUSTER_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+$(CLUSTER_DIR)/ports_%.csv $(CLUSTER_DIR)/clocks_%.csv: $(VIEW_INPUTS) flow/port_clocks.tcl
 	@mkdir -p $(CLUSTER_DIR)
-	@$(LAYOUT_ENV) SDC_FILES=constraints/func.sdc VIEW_MODE=func VIEW_CORNER=SS CLUSTER_DIR=$(CLUSTER_DIR) \
-	    laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/port_clocks.tcl > $(CLUSTER_DIR)/port_clocks.log 2>&1 \
-	    || { tail -n 20 $(CLUSTER_DIR)/port_clocks.log; rm -f $@; exit 1; }
-	@echo "port clocks of the final layout in $@"
+	@$(LAYOUT_ENV) SDC_FILES=constraints/$(word 1,$(subst _, ,$*)).sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+	    VIEW_CORNER=$(word 2,$(subst _, ,$*)) CLUSTER_DIR=$(CLUSTER_DIR) \
+	    laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/port_clocks.tcl > $(CLUSTER_DIR)/port_clocks_$*.log 2>&1 \
+	    || { tail -n 20 $(CLUSTER_DIR)/port_clocks_$*.log; rm -f $(CLUSTER_DIR)/ports_$*.csv $(CLUSTER_DIR)/clocks_$*.csv; exit 1; }
+	@echo "port clocks of the final layout in $(CLUSTER_DIR)/ports_$*.csv and $(CLUSTER_DIR)/clocks_$*.csv"
 
-# the cluster's read of a view through the wrapper: mode, corner, constraints, report
-cluster_read = PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) CLUSTER_MODE=$(1) CLUSTER_CORNER=$(2) CLUSTER_DIR=$(CLUSTER_DIR) \
-    VIEW_DIR=$(HANDOFF_DIR) CLUSTER_SDC=$(3) CLUSTER_REPORT=$(4) \
-    laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/cluster_read.tcl > $(basename $(4)).log 2>&1
+# The cluster's read of the block: kind (view or flat), mode, corner, view,
+# constraints, and the stem of its report, table and log. A read fails on a
+# group outside its budget or without a timed port, and on a negative slack.
+cluster_read = $(LAYOUT_ENV) CLUSTER_READ=$(1) CLUSTER_MODE=$(2) CLUSTER_CORNER=$(3) CLUSTER_DIR=$(CLUSTER_DIR) \
+    CLUSTER_VIEW=$(4) CLUSTER_SDC=$(5) CLUSTER_REPORT=$(6).txt CLUSTER_TABLE=$(6).csv \
+    laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/cluster_read.tcl > $(6).log 2>&1
 
-CLUSTER_READS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CLUSTER_DIR)/read_$(mode)_$(corner).txt))
+# both reads of a mode and corner compared port by port
+cluster_compare = python3 flow/cluster_compare.py --flat $(1) --view $(2) --out $(3).csv --report $(3).txt > $(3).log 2>&1
 
-# one session for each mode and corner
+CLUSTER_READ_INPUTS = flow/cluster_read.tcl flow/settings/cluster.tcl flow/common.tcl flow/corners.tcl
 define cluster_read_rule
-$(CLUSTER_DIR)/read_$(1)_%.txt: $(HANDOFF_DIR)/$(TOP)_$(1)_%.lib flow/cluster_read.tcl \
-        $(CLUSTER_DIR)/$(TOP)_cluster_$(1).v $(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc
-	@$$(call cluster_read,$(1),$$*,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$$@) \
-	    || { cat $$@ 2>/dev/null || tail -n 20 $$(basename $$@).log; rm -f $$@; exit 1; }
+$(CLUSTER_DIR)/view_$(1)_%.csv: $(HANDOFF_DIR)/$(TOP)_$(1)_%.lib $(CLUSTER_READ_INPUTS) $(CLUSTER_DIR)/$(TOP)_cluster_$(1).v \
+        $(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc $(CLUSTER_DIR)/clocks_$(1)_SS.csv $(CLUSTER_DIR)/clocks_$(1)_%.csv
+	@$$(call cluster_read,view,$(1),$$*,$$<,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$(CLUSTER_DIR)/view_$(1)_$$*) \
+	    || { cat $(CLUSTER_DIR)/view_$(1)_$$*.txt 2>/dev/null || tail -n 20 $(CLUSTER_DIR)/view_$(1)_$$*.log; rm -f $$@; exit 1; }
+$(CLUSTER_DIR)/flat_$(1)_%.csv: $(LAYOUT_DIR)/final.odb $(CLUSTER_READ_INPUTS) $(CLUSTER_DIR)/$(TOP)_cluster_$(1).v \
+        $(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc $(CLUSTER_DIR)/clocks_$(1)_SS.csv $(CLUSTER_DIR)/clocks_$(1)_%.csv
+	@$$(call cluster_read,flat,$(1),$$*,none,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$(CLUSTER_DIR)/flat_$(1)_$$*) \
+	    || { cat $(CLUSTER_DIR)/flat_$(1)_$$*.txt 2>/dev/null || tail -n 20 $(CLUSTER_DIR)/flat_$(1)_$$*.log; rm -f $$@; exit 1; }
+$(CLUSTER_DIR)/compare_$(1)_%.txt: $(CLUSTER_DIR)/flat_$(1)_%.csv $(CLUSTER_DIR)/view_$(1)_%.csv flow/cluster_compare.py
+	@$$(call cluster_compare,$$<,$(CLUSTER_DIR)/view_$(1)_$$*.csv,$(CLUSTER_DIR)/compare_$(1)_$$*) \
+	    || { cat $(CLUSTER_DIR)/compare_$(1)_$$*.log; rm -f $$@; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call cluster_read_rule,$(mode))))
 
-.PHONY: cluster-read cluster-read-bad
-cluster-read: $(CLUSTER_READS)
-	@cat $(CLUSTER_READS)
+CLUSTER_COMPARES := $(foreach case,$(CLUSTER_CASES),$(CLUSTER_DIR)/compare_$(case).txt)
+# the tables stay for the record and the failing cases
+.SECONDARY: $(foreach case,$(CLUSTER_CASES),$(foreach table,view flat clocks ports,$(CLUSTER_DIR)/$(table)_$(case).csv))
 
-# without the multicycle paths the trace and AHB-Lite groups must miss their budgets
-cluster-read-bad: $(HANDOFF_DIR)/$(TOP)_func_SS.lib $(CLUSTER_DIR)/$(TOP)_cluster_func.v $(HANDOFF_DIR)/$(TOP)_func_cluster.sdc flow/cluster_read.tcl
-	@mkdir -p $(CLUSTER_DIR)/bad
-	@grep -v '^set_multicycle_path' $(HANDOFF_DIR)/$(TOP)_func_cluster.sdc > $(CLUSTER_DIR)/bad/$(TOP)_func_cluster.sdc
-	@if $(call cluster_read,func,SS,$(CLUSTER_DIR)/bad/$(TOP)_func_cluster.sdc,$(CLUSTER_DIR)/bad/read_func_SS.txt); then \
-	    cat $(CLUSTER_DIR)/bad/read_func_SS.txt; echo "the read passed constraints without the multicycle paths"; exit 1; fi
-	@grep -q 'FAIL trace ' $(CLUSTER_DIR)/bad/read_func_SS.txt && grep -q 'FAIL ahb ' $(CLUSTER_DIR)/bad/read_func_SS.txt \
-	    || { cat $(CLUSTER_DIR)/bad/read_func_SS.txt; tail -n 5 $(CLUSTER_DIR)/bad/read_func_SS.log; \
+.PHONY: cluster-read cluster-read-bad
+cluster-read: $(CLUSTER_COMPARES)
+	@cat $(foreach case,$(CLUSTER_CASES),$(CLUSTER_DIR)/view_$(case).txt $(CLUSTER_DIR)/flat_$(case).txt)
+	@cat $(CLUSTER_COMPARES)
+
+# Without the multicycle paths the trace and AHB-Lite groups must miss their
+# budgets; a view with one arc 20 ps faster, and a view read that lacks a port,
+# must fail the comparison with the flat read.
+CLUSTER_BAD := $(CLUSTER_DIR)/bad
+cluster-read-bad: $(HANDOFF_DIR)/$(TOP)_func_SS.lib $(CLUSTER_DIR)/$(TOP)_cluster_func.v $(HANDOFF_DIR)/$(TOP)_func_cluster.sdc \
+        $(CLUSTER_DIR)/flat_func_SS.csv $(CLUSTER_DIR)/view_func_SS.csv $(CLUSTER_DIR)/clocks_func_SS.csv \
+        $(CLUSTER_READ_INPUTS) flow/cluster_compare.py flow/view_fault.py
+	@mkdir -p $(CLUSTER_BAD)
+	@grep -v '^set_multicycle_path' $(HANDOFF_DIR)/$(TOP)_func_cluster.sdc > $(CLUSTER_BAD)/$(TOP)_func_cluster.sdc
+	@if $(call cluster_read,view,func,SS,$(HANDOFF_DIR)/$(TOP)_func_SS.lib,$(CLUSTER_BAD)/$(TOP)_func_cluster.sdc,$(CLUSTER_BAD)/view_func_SS_no_multicycle); then \
+	    cat $(CLUSTER_BAD)/view_func_SS_no_multicycle.txt; echo "the read passed constraints without the multicycle paths"; exit 1; fi
+	@grep -q 'FAIL trace ' $(CLUSTER_BAD)/view_func_SS_no_multicycle.txt && grep -q 'FAIL ahb ' $(CLUSTER_BAD)/view_func_SS_no_multicycle.txt \
+	    || { cat $(CLUSTER_BAD)/view_func_SS_no_multicycle.txt; tail -n 5 $(CLUSTER_BAD)/view_func_SS_no_multicycle.log; \
 	    echo "the trace and AHB-Lite budgets are not reported"; exit 1; }
-	@grep 'FAIL' $(CLUSTER_DIR)/bad/read_func_SS.txt
+	@grep 'FAIL' $(CLUSTER_BAD)/view_func_SS_no_multicycle.txt | head -n 4
 	@echo "constraints without the multicycle paths fail the trace and AHB-Lite budgets as they must"
+	@python3 flow/view_fault.py --liberty $(HANDOFF_DIR)/$(TOP)_func_SS.lib --pin trace_valid --faster 20 \
+	    --out $(CLUSTER_BAD)/$(TOP)_func_SS.lib
+	@$(call cluster_read,view,func,SS,$(CLUSTER_BAD)/$(TOP)_func_SS.lib,$(HANDOFF_DIR)/$(TOP)_func_cluster.sdc,$(CLUSTER_BAD)/view_func_SS_faster) \
+	    || { tail -n 20 $(CLUSTER_BAD)/view_func_SS_faster.log; echo "the read of the faster view failed"; exit 1; }
+	@if $(call cluster_compare,$(CLUSTER_DIR)/flat_func_SS.csv,$(CLUSTER_BAD)/view_func_SS_faster.csv,$(CLUSTER_BAD)/compare_faster); then \
+	    cat $(CLUSTER_BAD)/compare_faster.log; echo "the comparison passed a view with an arc 20 ps faster"; exit 1; fi
+	@grep -q 'FAIL trace outputs: trace_valid setup slack .* optimistic' $(CLUSTER_BAD)/compare_faster.log \
+	    || { cat $(CLUSTER_BAD)/compare_faster.log; echo "the faster arc of trace_valid is not reported"; exit 1; }
+	@grep 'FAIL' $(CLUSTER_BAD)/compare_faster.log | head -n 2
+	@echo "a view with the arcs of trace_valid 20 ps faster fails the comparison as it must"
+	@grep -v '^view,func,SS,retirement,input,ret3_data\[7\],' $(CLUSTER_DIR)/view_func_SS.csv > $(CLUSTER_BAD)/view_func_SS_lacking.csv
+	@if $(call cluster_compare,$(CLUSTER_DIR)/flat_func_SS.csv,$(CLUSTER_BAD)/view_func_SS_lacking.csv,$(CLUSTER_BAD)/compare_lacking); then \
+	    cat $(CLUSTER_BAD)/compare_lacking.log; echo "the comparison passed a view read without a port"; exit 1; fi
+	@grep -qF 'ret3_data[7]: in the flat read' $(CLUSTER_BAD)/compare_lacking.log \
+	    || { cat $(CLUSTER_BAD)/compare_lacking.log; echo "the port missing from the view read is not reported"; exit 1; }
+	@grep 'FAIL' $(CLUSTER_BAD)/compare_lacking.log | head -n 1
+	@echo "a view read without a port fails the comparison as it must"
+
+# Run r20: the views of release 1.2 (written by that release's scripts from
+# this layout) read as release 1.2's integration notes had the cluster read
+# them, and in steps towards the reads of this release, port by port against
+# the flat read (flow/view_study.py). Needs the release's commit in git.
+VIEW_STUDY_DIR ?= $(BUILD)/view_study
+VIEW_STUDY_RELEASE ?= 3e3d695
+.PHONY: view-study
+view-study: $(CLUSTER_COMPARES) flow/view_study.py
+	@rm -rf $(VIEW_STUDY_DIR) && mkdir -p $(VIEW_STUDY_DIR)/release
+	git archive $(VIEW_STUDY_RELEASE) flow constraints | tar -x -C $(VIEW_STUDY_DIR)/release
+	@for case in $(CLUSTER_CASES); do mode=$${case%_*}; corner=$${case#*_}; \
+	    ( cd $(VIEW_STUDY_DIR)/release && $(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+	      ABSTRACT_DIR=$(abspath $(ABSTRACT_DIR)) SDC_FILES=constraints/$$mode.sdc VIEW=liberty VIEW_MODE=$$mode \
+	      VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_STUDY_DIR))/views \
+	      laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/views.tcl > $(abspath $(VIEW_STUDY_DIR))/views_$$case.log 2>&1 ) \
+	    || { tail -n 20 $(VIEW_STUDY_DIR)/views_$$case.log; exit 1; }; done
+	python3 $(VIEW_STUDY_DIR)/release/flow/cluster_constraints.py --design $(TOP) --limits signoff/$(TOP).limits.toml \
+	    --config signoff/$(TOP).toml --mode func --liberty $(VIEW_STUDY_DIR)/views/$(TOP)_func_SS.lib \
+	    --port-clocks $(CLUSTER_DIR)/ports_func_SS.csv --out $(VIEW_STUDY_DIR)/$(TOP)_func_cluster.sdc
+	python3 $(VIEW_STUDY_DIR)/release/flow/cluster_constraints.py --design $(TOP) --limits signoff/$(TOP).limits.toml \
+	    --config signoff/$(TOP).toml --mode shift --liberty $(VIEW_STUDY_DIR)/views/$(TOP)_shift_SS.lib \
+	    --out $(VIEW_STUDY_DIR)/$(TOP)_shift_cluster.sdc
+	@for case in $(CLUSTER_CASES); do mode=$${case%_*}; corner=$${case#*_}; \
+	    grep -v '^set_timing_derate .*fakeregfile' $(HANDOFF_DIR)/$(TOP)_$${mode}_cluster.sdc \
+	        > $(VIEW_STUDY_DIR)/$(TOP)_$${mode}_cluster_no_macro_derate.sdc; \
+	    CLUSTER_CLOCKS=ideal $(call cluster_read,view,$$mode,$$corner,$(VIEW_STUDY_DIR)/views/$(TOP)_$${case}.lib,$(VIEW_STUDY_DIR)/$(TOP)_$${mode}_cluster.sdc,$(VIEW_STUDY_DIR)/shipped_$$case); \
+	    CLUSTER_CLOCKS=ideal $(call cluster_read,view,$$mode,$$corner,$(VIEW_STUDY_DIR)/views/$(TOP)_$${case}.lib,$(HANDOFF_DIR)/$(TOP)_$${mode}_cluster.sdc,$(VIEW_STUDY_DIR)/constraints_$$case); \
+	    $(call cluster_read,view,$$mode,$$corner,$(VIEW_STUDY_DIR)/views/$(TOP)_$${case}.lib,$(HANDOFF_DIR)/$(TOP)_$${mode}_cluster.sdc,$(VIEW_STUDY_DIR)/propagated_$$case); \
+	    $(call cluster_read,flat,$$mode,$$corner,none,$(VIEW_STUDY_DIR)/$(TOP)_$${mode}_cluster_no_macro_derate.sdc,$(VIEW_STUDY_DIR)/flat_no_macro_derate_$$case); \
+	    for step in shipped constraints propagated flat_no_macro_derate; do \
+	        test -s $(VIEW_STUDY_DIR)/$${step}_$$case.csv || { tail -n 20 $(VIEW_STUDY_DIR)/$${step}_$$case.log; exit 1; }; done; done
+	python3 flow/view_study.py --study $(VIEW_STUDY_DIR) --cluster $(CLUSTER_DIR) --cases $(CLUSTER_CASES) \
+	    --out $(VIEW_STUDY_DIR)/study.txt
