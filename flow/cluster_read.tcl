@@ -71,6 +71,7 @@ switch $read {
     }
 }
 read_sdc $::env(CLUSTER_SDC)
+set_input_transition $cluster_clock_slew [get_ports $cluster_clock_pins]
 
 # The block's clock propagates from its pin; every flop of the wrapper is
 # clocked at the latency of the cluster's tree, as an ideal pin. With

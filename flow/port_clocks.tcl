@@ -5,7 +5,7 @@ set corner $::env(VIEW_CORNER)
 set out_dir $::env(CLUSTER_DIR)
 file mkdir $out_dir
 
-# the layout as the timing views see it: one corner, no port drivers or derates
+# the layout as the timing views see it: one corner, no port drivers or loads
 set corners [list $corner]
 load_corner_stage final
 read_spef $layout_dir/final.spef
@@ -14,6 +14,9 @@ set ::timing_view 1
 foreach file $::env(SDC_FILES) {
     read_sdc $file
 }
+# the cluster's clock edge at the block's clock pins (settings/cluster.tcl)
+source_settings cluster
+set_input_transition $cluster_clock_slew [get_ports $cluster_clock_pins]
 
 proc clock_names {pin} {
     lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]

@@ -57,13 +57,13 @@ def main():
     args = parser.parse_args()
 
     lines = ["Run r20: view slack less flat slack in ps, by port (above 0 optimistic).",
-             "Columns: the read of release 1.2 as shipped, its most optimistic and most pessimistic port, and the"
-             " parts of the most optimistic one:",
+             "Columns: the read of release 1.2 as shipped, its most optimistic and its least optimistic (or most"
+             " pessimistic) port, and the parts of the most optimistic one:",
              "  " + "; ".join(f"{index + 1} {text}" for index, (_, _, text) in enumerate(STEPS)) + ";",
              "  M the register files' derate (flat read with against without), MCP the multicycle paths (the same",
              "  exceptions in every read: 0).", ""]
     header = (f"{'case':<9} {'group':<10} {'dir':<6} {'check':<5} {'ports':>5} {'most optimistic':>27}"
-              f" {'most pessimistic':>27} {'1':>7} {'2':>7} {'3':>7} {'4':>7} {'M':>5}")
+              f" {'least optimistic':>27} {'1':>7} {'2':>7} {'3':>7} {'4':>7} {'M':>5}")
     lines.append(header)
     summary = []
     for case in args.cases:
@@ -101,8 +101,9 @@ def main():
                 summary.append((low[0], case, group, direction, check, low[1]))
     largest = max(summary)
     least = min(summary)
+    kind = "least optimism, no port pessimistic" if least[0] > 0 else "largest pessimism"
     lines += ["", f"largest optimism {largest[0]:+.1f} ps ({largest[1]} {largest[2]} {largest[3]}s {largest[4]},"
-              f" {largest[5]}); largest pessimism {least[0]:+.1f} ps ({least[1]} {least[2]} {least[3]}s {least[4]},"
+              f" {largest[5]}); {kind} {least[0]:+.1f} ps ({least[1]} {least[2]} {least[3]}s {least[4]},"
               f" {least[5]})"]
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")

@@ -9,3 +9,9 @@ set cluster_insertion(core_clk) 350
 set cluster_insertion(half_clk) 420
 set cluster_insertion(quarter_clk) 420
 set cluster_insertion(scan_clk) 350
+
+# The edge of the cluster's clock at the block's clock pins, in ps: a leaf of
+# the cluster's tree, within the 60 ps that sign-off allows at a clock pin.
+# The reads and the latencies that the cluster balances to are taken with it.
+set cluster_clock_slew 50
+set cluster_clock_pins {core_clk scan_clk}
