@@ -27,7 +27,7 @@ HANDOFF_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$
 # arrival of each clock, on the final layout in each mode and corner
 CLUSTER_DIR ?= $(HANDOFF_DIR)/cluster
 CLUSTER_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-$(CLUSTER_DIR)/ports_%.csv $(CLUSTER_DIR)/clocks_%.csv: $(VIEW_INPUTS) flow/port_clocks.tcl
+$(CLUSTER_DIR)/ports_%.csv $(CLUSTER_DIR)/clocks_%.csv: $(VIEW_INPUTS) flow/port_clocks.tcl flow/settings/cluster.tcl
 	@mkdir -p $(CLUSTER_DIR)
 	@$(LAYOUT_ENV) SDC_FILES=constraints/$(word 1,$(subst _, ,$*)).sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) \
 	    VIEW_CORNER=$(word 2,$(subst _, ,$*)) CLUSTER_DIR=$(CLUSTER_DIR) \
