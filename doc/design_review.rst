@@ -1,7 +1,7 @@
 Cobh-DTE design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T13, and those found by the layout runs P1 and P2. The clock and scan plan of release 1.2 (plan, section Clock trees) was reviewed before its layout runs in the same way, by an engineer who had no part in it, working cases through the requirements and the plan; its findings are C1 to C11. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
+The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T13, and those found by the layout runs P1 and P2. The clock and scan plan of release 1.2 (plan, section Clock trees) was reviewed before its layout runs in the same way, by an engineer who had no part in it, working cases through the requirements and the plan; its findings are C1 to C11. The views of release 1.2 were then compared port by port with a flat read of the block (run r20), which gave V1 to V3. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,19 @@ The plan was reviewed before design work by working concrete cases through it, i
      - low
      - None yet; the two stages stay adjacent in the chain, and run r16 counts the hold cells on second stages' data inputs.
      - ``flow/hold_cells.py`` on the final netlist, run r16
+   * - V1
+     - Release 1.2's integration notes had the cluster read the timing views at ideal clocks, where the timer takes one clock tree path of the pin off every arc (404 ps latest, 287 ps earliest at SS) while the port registers arrive between the two, and the views' checks and arcs held no on-chip variation and the resets' checks held their first stage's clock latency. Against a flat read of the final netlist and parasitics inside the same wrapper, with the cores' flops at the specification's 350 and 420 ps, that read was optimistic at every timed port, by up to 188.9 ps (AHB-Lite input setup, func SS).
+     - high
+     - The cluster times the block at propagated clocks. The views' checks carry the block's on-chip variation, their delay arcs take the cluster's, and the resets' checks are written without the first stage's clock latency. ``make cluster-read`` reads each view and the flat block in the same wrapper for each mode and corner, and fails where a port's view slack is more than 2 ps above or 15 ps below the flat slack; the views lie within 0.73 ps below and 0.63 ps above it. Its failing case is a view with the arcs of ``trace_valid`` 20 ps faster.
+     - ``make cluster-read`` and ``make cluster-read-bad`` in ``make handoff`` and ``make signoff``; runs r20 and r21
+   * - V2
+     - The wrapper's launching flops shared one data input, so the timer took them for one signal and lengthened every gate that two of them reach; the flat read gave the AHB-Lite address inputs up to 43 ps less slack than the view read, from the wrapper alone.
+     - medium
+     - Each launching flop has a data input of its own.
+     - ``flow/cluster_wrapper.py``; run r20
+   * - V3
+     - Read under the instance alone, the block's parasitics of each port net had no driver inside them, so the flat read dropped the wire of every port net; the ``scan_clk`` net's 2.2 ps of wire and its slew left the shift-mode flat read 4 to 6 ps off the view at every port.
+     - medium
+     - The wrapper writes a parasitics file of its own that joins each driver outside the block to the block's pin, and the flat read reads it after the block's.
+     - ``flow/cluster_wrapper.py``, ``flow/cluster_read.tcl``; run r20
+

@@ -1,7 +1,7 @@
 Cobh-DTE integration notes
 ==========================
 
-Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. This is the manual of release 1.2, whose layout is new. The RTL, the synthesized netlist and the placement are those of release 1.1, and the clock tree, the hold cells and the routing were built again (design specification, section "Clock trees"). The figures below come from run r16, which built that layout and measured it, and ``make handoff`` built the views from it and read them in the same run r16.
+Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. This is the manual of release 1.3. Its layout is that of release 1.2, with the same final netlist and DEF to the checksum: the RTL, the synthesized netlist and the placement of release 1.1, and the clock tree, hold cells and routing of the design specification's clock plan (section "Clock trees"). Release 1.3 changes the timing views, the cluster's constraints and the way the cluster reads the views, and adds a flat read of the block that every view is held to, port by port (section "Timing views"). The layout's figures below come from run r16, which built that layout; the views' figures from run r21, which wrote and read them with ``make handoff``; and the error of release 1.2's views from run r20.
 
 Views
 -----
@@ -56,7 +56,45 @@ Clocks and resets
 
 ``core_clk`` is the only functional clock port. The block divides it into ``half_clk`` and ``quarter_clk`` with clock gates that pass every second and every fourth ``core_clk`` pulse, so each divided clock rises with a ``core_clk`` edge and is high for one ``core_clk`` phase. ``div_sync``, timed as an input on ``core_clk``, aligns the divided edges with the cluster's dividers (interface specification, section "Clocks"). The cluster asserts it at the edge where its own divide-by-4 wraps, and from then on every fourth ``core_clk`` edge is a ``quarter_clk`` edge and every second one a ``half_clk`` edge, in the block and in the cluster alike. The cluster's constraints (section "Timing views") define the cluster's divided clocks in that phase.
 
-The insertion delay from the ``core_clk`` pin to the registers averages 352.0 ps at the slow corner in functional mode, against an aim of 350 ps, and 410.7 and 390.4 ps on the ``half_clk`` and ``quarter_clk`` branches against an aim of 410 ps (the project's clock measurement, run r16). The specification asks 420 ps of the divided clocks. Their trees aim 10 ps lower, so that the crossing flops stay within the specification's 80 ps of the ``core_clk`` flops (design specification, section "Clock trees"). ``quarter_clk`` comes out 19.6 ps under its aim, and every mean lies within 10% of the specification's figure. Sign-off's mean arrival at the port registers alone is 342.2, 401.2 and 381.5 ps (run r16). The cluster balances its tree to the block's pin with these figures. The views state the spread of the tree from the pin as minimum and maximum clock tree paths.
+The cluster's clock reaches the block's registers through the block's own tree, from the ``core_clk`` pin (``scan_clk`` in shift mode). The timing views carry each register's own arrival inside their arcs (section "Timing views"), so the cluster's tree treats the block's clock pin as one sink, and balances it to the mean arrival of the block's registers that launch or capture a port. The table gives those means on the final layout, with the cluster's clock at the pin in a 50 ps edge, midway between the early and the late arrival under 5% on-chip variation, in ps (``make handoff``, ``clocks_*.csv`` in ``build/handoff/cluster``, run r21). The mean over all registers of each clock is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - port registers, SS
+     - port registers, FF
+     - all registers, SS
+     - all registers, FF
+   * - ``core_clk``
+     - 929
+     - 341.1
+     - 202.0
+     - 344.3
+     - 202.2
+   * - ``half_clk``
+     - 142
+     - 400.7
+     - 234.8
+     - 402.5
+     - 236.1
+   * - ``quarter_clk``
+     - 285
+     - 383.3
+     - 228.1
+     - 383.3
+     - 228.1
+   * - ``scan_clk`` (shift mode)
+     - 1,356
+     - 351.8
+     - 208.0
+     - 342.1
+     - 200.6
+
+All three functional clocks enter at one pin, so the cluster balances one latency. A cluster whose cores' ``core_clk`` flops sit 350 ps after the point that feeds the block's pin (the specification's insertion delay, to which the block's tree was built) finds the block's ``core_clk`` port registers 8.9 ps before its own flops at SS, and the ``half_clk`` and ``quarter_clk`` port registers 19.3 and 36.7 ps before the cores' divided flops at 420 ps. The reads below place the cluster's flops there, and the views' arcs then give the flat slack. The project's clock measurement of run r16, with the block's own driver at the pin, gives 352.0, 410.7 and 390.4 ps over the registers of each tree (design specification, section "Clock trees").
+
+The views also state the spread of the block's tree as minimum and maximum clock tree paths, over the input slew at the clock pin from none to 319 ps. A timer uses these only at ideal clocks, which the views do not serve (section "Timing views").
 
 .. list-table::
    :header-rows: 1
@@ -68,28 +106,34 @@ The insertion delay from the ``core_clk`` pin to the registers averages 352.0 ps
    * - func, SS
      - 287 to 346 ps
      - 404 to 476 ps
-     - 1,016 ps
+     - 1,075 ps
    * - func, FF
      - 167 to 205 ps
      - 238 to 282 ps
-     - 562 ps
+     - 594 ps
    * - shift, SS
      - 283 to 340 ps
      - 401 to 471 ps
-     - 2,971 ps
+     - 3,104 ps
    * - shift, FF
      - 165 to 202 ps
      - 236 to 280 ps
-     - 1,581 ps
+     - 1,644 ps
 
-The ranges run over the input slew at the clock pin, from none to 319 ps.
+The minimum periods include the block's on-chip variation, which the views of release 1.2 left out (1,016 ps at func SS then).
 
-The three resets are asynchronous at their pins, and each is released through a synchronizer on its own clock. The views give them a setup check alone, from the block's bound of one ``core_clk`` period on the wire to the first synchronizer stage, and no hold check. Their minimum lengths and the order at power-up are in the interface specification, section "Resets".
+The three resets are asynchronous at their pins, and each is released through a synchronizer on its own clock. The block bounds the wire from each reset pin to its first synchronizer stage to one ``core_clk`` period, without regard to clock latency, and gives it no hold check. The views state that bound as a setup check that holds no clock latency of the first stage, and the cluster's constraints apply it with ``set_max_delay -ignore_clock_latency 1111`` (section "Timing views"). Their minimum lengths and the order at power-up are in the interface specification, section "Resets".
 
 Timing views
 ------------
 
-Each view was written with one corner loaded, so the fast views keep the fast corner's delays. They hold no port drivers, loads or derates, so the cluster applies its own driving cells, loads and on-chip variation to the block's arcs as to any cell. Paths that stay inside the block are not in the views. Sign-off timed them with 5% on-chip variation and 10% on the register files, whose timing is typical only.
+The cluster times the block at propagated clocks. Its clock propagates through its own tree to the block's clock pin, and each arc of a view carries the block's tree from that pin to the register, clock gate or macro pin that launches or captures the port, as the layout has it. An input's setup check is the latest data path from the pin to the register that captures it, plus that register's setup time, less the register's earliest clock arrival; its hold check is the earliest data path, less the hold time, against the latest clock arrival. An output's arcs run from the clock pin's edge through the launching register's clock arrival and its clock to output to the pin, a late arc and an early arc (the groups with an ``sdf_cond``). The views are extracted timing models of the placed and routed block, written from the final layout and its extracted parasitics with one corner loaded (``flow/views.tcl``), without the port drivers and loads of the block's constraints, since the cluster's own drive and load the pins.
+
+Propagated clocks are the only convention under which the arcs can be exact. At an ideal clock a timer takes one clock tree path of the pin off every arc, the latest off those that launch and the earliest off the checks that capture (404 and 287 ps at SS), while the block's port registers arrive anywhere between those figures. Release 1.2's notes had the cluster read the views at ideal clocks, and the comparison with the flat read (run r20, below) found that read optimistic at every port, by up to 188.9 ps. A cluster that times at ideal clocks before its tree is built cannot use the views' arcs as they stand.
+
+On-chip variation is counted once. The views' setup and hold checks hold the block's own variation as sign-off applies it, 5% on every cell and wire and 10% on the register files, whose Liberty is typical only: late data against the early clock for setup, early data against the late clock for hold. No derate that the cluster put on a check could give that, because the two paths of one check take opposite factors. The views' delay arcs are nominal and take the cluster's variation like any cell's: the cluster's constraints set 5% on every cell and wire (``set_timing_derate -cell_delay`` and ``-net_delay``, early 0.95 and late 1.05), which scales the view's late and early output arcs and leaves its checks alone. A cluster with another variation gets its own on the block's outputs and the block's on its inputs. No port path of this block passes through a register file (the flat read with and without the register files' derate gives the same slack at every port, run r20), so their 10% does not reach the arcs.
+
+Each reset's check is written in a second model with the divided clocks taken out, so that each first synchronizer stage is clocked from the pin through its gate, and with the first stage's clock pin taken as ideal at no latency. The view's reset check is then the latest wire and cell delay to the first stage plus its setup time, which the cluster's bound of one ``core_clk`` period, ignoring clock latency, compares with what it is: the block's own bound.
 
 Every port is related to ``core_clk`` in the functional views and to ``scan_clk`` in the shift views, because the divided clocks are generated inside the block. The trace port changes and is sampled only at ``half_clk`` edges, and the AHB-Lite slave only at ``quarter_clk`` edges, but a view cannot tell which ``core_clk`` edges those are. A cluster that read the views alone would time these ports within one ``core_clk`` period, with less time than the specification's budgets. ``make handoff`` therefore also writes the cluster's constraints for the block's ports, one file for each mode (``flow/cluster_constraints.py``).
 
@@ -99,82 +143,99 @@ Every port is related to ``core_clk`` in the functional views and to ``scan_clk`
    * - file
      - contents
    * - ``cobh_dte_func_cluster.sdc``
-     - ``core_clk``, and ``half_clk`` and ``quarter_clk`` as clocks generated from it that rise at the edge where the cluster's divide-by-4 wraps, which is where the cluster asserts ``div_sync`` (interface specification, section "Clocks"); multicycle paths of 2 cycles (hold 1) on the trace port and of 4 cycles (hold 3) on the AHB-Lite slave, counted in ``core_clk`` cycles at the launching end for outputs and at the capturing end for inputs, each with its reason from the RTL; the outside budget of every port group
+     - ``core_clk``, and ``half_clk`` and ``quarter_clk`` as clocks generated from it that rise at the edge where the cluster's divide-by-4 wraps, which is where the cluster asserts ``div_sync`` (interface specification, section "Clocks"); ``scan_mode`` and ``scan_en`` held at 0; the cluster's on-chip variation of 5% on cells and wires and 10% on the register files; the resets' bound of 1,111 ps without clock latency and no hold check; multicycle paths of 2 cycles (hold 1) on the trace port and of 4 cycles (hold 3) on the AHB-Lite slave, counted in ``core_clk`` cycles at the launching end for outputs and at the capturing end for inputs, each with its reason from the RTL; the outside budget of every port group
    * - ``cobh_dte_shift_cluster.sdc``
-     - ``scan_clk``, and the tester's budget of 2,500 ps each way at every port
+     - ``scan_clk``; ``scan_mode`` and ``scan_en`` held at 1; the same variation and resets' bound; the tester's budget of 2,500 ps each way at every port
 
-The files name the block's instance ``u_dte`` and take the divided clocks from ports ``half_clk`` and ``quarter_clk``, as the wrapper below has them. The script writes them for the cluster's own names with ``--instance``, ``--core-clock``, ``--half-clock`` and ``--quarter-clock``. It writes a multicycle path only where a router session on the final layout (``flow/port_clocks.tcl``) finds every register, clock gate and macro that launches or captures the port on the port's own divided clock, and it stops on any other port. The AHB-Lite inputs that the slave ignores reach no register and get no multicycle path.
+The files name the block's instance ``u_dte`` and take the divided clocks from ports ``half_clk`` and ``quarter_clk``, as the wrapper below has them. The script writes them for the cluster's own names with ``--instance``, ``--core-clock``, ``--half-clock``, ``--quarter-clock``, ``--scan-mode`` and ``--scan-enable``. It writes a multicycle path only where a router session on the final layout (``flow/port_clocks.tcl``) finds every register, clock gate and macro that launches or captures the port on the port's own divided clock, and it stops on any other port. The AHB-Lite inputs that the slave ignores reach no register and get no multicycle path.
 
-The views were read as the cluster would read them. A wrapper (``flow/cluster_wrapper.py``) holds the timing view of the block and one ``DFFHQNx1_ASAP7_75t_R`` at every port of each group, on the cluster's clock of that group, and ``make cluster-read`` times it with the cluster's constraints in one router session for each mode and corner (``flow/cluster_read.tcl``). The clocks are ideal, and at an ideal clock the timer takes the view's clock tree path off its arcs, as for a cluster whose tree is balanced to the block's. For each group the read gives the latest arrival at the block's output pins against the divided period less the outside budget, and the block's required time at its input pins against the outside budget, both counted from the cluster's launching edge. It fails on a negative margin or slack, and on a group without a timed port. ``make cluster-read-bad`` reads the functional view with the multicycle paths taken out and passes only if the trace and AHB-Lite groups fail their budgets. The functional read of run r16 is as follows, in ps.
+The views are read as the cluster would read them, and the block is read flat beside them. A wrapper (``flow/cluster_wrapper.py``) holds the block and one ``DFFHQNx1_ASAP7_75t_R`` at every port of each group, the resets included, on the cluster's clock of that group, and each launching flop has a data input of its own. ``make cluster-read`` times it with the cluster's constraints twice for each mode and corner, in a router session of its own each (``flow/cluster_read.tcl``): once with the timing view as the block, and once with the block's final netlist and its extracted parasitics under the instance, joined to the wrapper's nets by a parasitics file of the wrapper with a resistor of 1 milliohm from each driver to each pin. In both reads the block's clock propagates from its pin, which the cluster's clock reaches in a 50 ps edge, and the wrapper's flops are clocked as ideal pins at the latency of the cluster's tree: 350 ps on ``core_clk`` and ``scan_clk`` and 420 ps on the divided clocks at SS, the specification's insertion delays to which the block was balanced. At FF each figure scales as the block's own tree scales from SS to FF (its mean arrival at FF over that at SS, per clock), because the cores' trees are built from the kit's same buffers and wires: 205.5, 246.4 and 249.9 ps, and 205.2 ps on ``scan_clk``. For every timed port, ``flow/cluster_compare.py`` then takes the setup and hold slack of the worst path through it in each read, and fails where the view's slack is more than 2 ps above the flat slack (optimistic) or more than 15 ps below it (pessimistic), where one read times a port or a check that the other does not, and on a missing table, column or number. Each read also fails on a group outside its budget or without a timed port, and on a negative slack. ``make cluster-read-bad`` shows three failing cases: the functional read without the multicycle paths fails the trace and AHB-Lite budgets, a copy of the func SS view with the arcs of ``trace_valid`` 20 ps faster fails the comparison as 20.3 ps optimistic, and a view read without the row of one port fails it as a port timed in the flat read only.
+
+The functional reads of run r21, in ps, worst slack of each group, flat read against view read:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - budget
-     - at the pins, SS
-     - limit
-     - setup slack, SS
-     - hold slack, SS
-     - hold slack, FF
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
    * - retirement inputs
-     - 600
-     - required at 895.4
-     - 600.0
-     - 808.4
-     - 245.6
-     - 117.2
+     - 708.1 / 708.7
+     - 169.1 / 169.4
+     - 903.9 / 904.0
+     - 73.2 / 73.4
    * - ``div_sync``
-     - 500
-     - required at 967.0
-     - 500.0
-     - 900.0
-     - 238.9
-     - 120.7
+     - 806.0 / 805.7
+     - 163.0 / 163.3
+     - 935.8 / 935.6
+     - 77.7 / 77.8
    * - ``trace_ready``
-     - 1,000
-     - required at 1,777.0
-     - 1,000.0
-     - 1,708.4
-     - 261.4
-     - 127.9
+     - 1,539.9 / 1,539.6
+     - 239.6 / 239.9
+     - 1,871.9 / 1,871.8
+     - 111.3 / 111.4
    * - ``trace_valid``, ``trace_data``
-     - 1,000
-     - arrival 255.9
-     - 1,222.0
-     - 1,870.3
-     - 224.4
-     - 111.8
+     - 1,841.9 / 1,841.2
+     - 75.7 / 75.7
+     - 2,010.9 / 2,010.3
+     - 24.0 / 23.9
    * - AHB-Lite inputs
-     - 1,800
-     - required at 3,551.2
-     - 1,800.0
-     - 3,480.9
-     - 247.1
-     - 114.4
+     - 3,292.0 / 3,291.7
+     - 220.2 / 220.5
+     - 3,887.9 / 3,887.7
+     - 102.7 / 102.8
    * - AHB-Lite outputs
-     - 1,800
-     - arrival 195.4
-     - 2,644.0
-     - 4,086.7
-     - 199.8
-     - 104.6
+     - 4,061.3 / 4,060.6
+     - 52.3 / 52.3
+     - 4,193.7 / 4,193.1
+     - 13.6 / 13.6
    * - scan inputs
-     - 555
-     - required at 872.5
-     - 555.0
-     - 805.7
-     - 241.6
-     - 113.8
+     - 708.6 / 708.3
+     - 164.2 / 164.5
+     - 904.5 / 904.4
+     - 70.6 / 70.7
    * - scan outputs
-     - 555
-     - arrival 239.9
-     - 556.0
-     - 809.1
-     - 149.8
-     - 69.0
+     - 727.9 / 727.2
+     - 60.2 / 60.1
+     - 893.9 / 893.2
+     - 16.3 / 16.2
+   * - resets (bound)
+     - 928.0 / 927.7
+     - no hold check
+     - 1,017.3 / 1,017.2
+     - no hold check
 
-In shift mode every group has at least 6,340 ps of margin on the tester's budget, and the least hold slack is 69.0 ps (scan outputs at FF). The timer takes the view's latest clock tree path (404 ps at SS) off the arcs that launch and the earliest (287 ps) off the checks that capture, whereas the block's registers arrive at 332 ps on ``core_clk``, 390 ps on ``half_clk`` and 371 ps on ``quarter_clk`` on average. Against a tree balanced to those averages, the read is optimistic by up to 104 ps on input setup, 72 ps on input hold and 72 ps on output arrival at SS. Every figure at SS in the table is larger than that. The two paths now lie closer to the register means than in release 1.1, so the read is less optimistic than it was.
+At every port of both modes, at SS and FF, setup and hold, the view's slack lies between 0.73 ps below and 0.63 ps above the flat slack (2,291 checks in each mode and corner; half of them within 0.30 ps at SS and 0.15 ps at FF in functional mode, 0.41 and 0.21 ps in shift mode). Both reads time the same ports: every port but the clock pins, ``scan_mode``, ``scan_en`` and the nine AHB-Lite inputs that reach no register. What is left comes from the tables: each arc is read between the slew and load points at which it was written, and its values are rounded to 0.01 ps. The least slack of a read is the hold at the cluster's flops that capture the AHB-Lite outputs at FF, 13.6 ps, and at the scan outputs in shift mode at FF, 14.0 ps: these flops sit at the scaled reference latency (249.9 and 205.2 ps), while the block's port registers of those clocks arrive at 228.1 and 208.0 ps on average. A cluster whose tree clocks these flops later than the reference must repair their hold. In shift mode every group keeps more than 6,100 ps of margin on the tester's budget.
+
+Run r20 read the views of release 1.2, rebuilt from that release's scripts on this same layout, as release 1.2's notes had the cluster read them: at ideal clocks, with release 1.2's cluster constraints. Against the flat read above, that read was optimistic at every timed port, most of all on the inputs and on the hold of the outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, check
+     - optimism, SS
+     - optimism, FF
+     - main cause
+   * - retirement inputs, setup
+     - 95.6 to 100.2
+     - 56.4 to 59.7
+     - the earliest clock tree path (287 ps) taken off at an ideal clock, where the cores' flops launch at 350 ps; the block's variation left out of the check
+   * - AHB-Lite inputs, setup
+     - 154.8 to 188.9
+     - 94.4 to 110.0
+     - the same, with the cores' ``quarter_clk`` flops at 420 ps, and the variation of a data path of about 800 ps
+   * - trace and AHB-Lite outputs, hold
+     - 147.5 to 153.0
+     - 87.8 to 92.4
+     - the latest clock tree path (404 ps) taken off where the cores' divided flops capture at 420 ps, and the cluster's variation not applied to the nominal arc
+   * - trace and AHB-Lite outputs, setup
+     - 22.3 to 28.4
+     - 9.4 to 15.3
+     - the cluster's variation not applied to the nominal arc
+
+The resets were not in release 1.2's read. The parts of each port's error, by step, stand in ``runs/r20_view_study.rst``.
 
 The ports without arcs are ``scan_en`` and ``scan_mode`` (constant in each mode by case analysis), the clock of the other mode, and the AHB-Lite inputs that the slave ignores (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``). The Liberty area is the die area (31,089.6 um\ :sup:`2`), which the view writer takes from the layout, so that the cluster counts the block's footprint. The cells and macros take 16,386 um\ :sup:`2` of it.
 
@@ -237,7 +298,7 @@ The cluster inherits the block's slack at its ports. The table gives sign-off's 
      - 1,018.9
      - no hold check
 
-In release 1.1 no endpoint's worst hold path in functional mode started at ``trace_ready``, and sign-off gave the port no hold slack. In release 1.2 the read enable of a FIFO macro has its worst hold path from ``trace_ready``, which gives the port 69.1 ps at FF, and the wrapper read above gives it 127.9 ps. The least hold slack at a port, 9.8 ps, is at an AHB-Lite input in shift mode at FF, where the tester's budget has no minimum delay. The least hold slack of the block is no longer at a port. It is 9.5 ps at FF in both modes, inside the block at a register file's read address. The smallest functional margins are 205.4 ps of setup on the retirement inputs beyond their 600 ps budget and 10.7 ps of hold on the scan inputs. A cluster whose wires to these pins take more than their budget, or arrive earlier than the budget's minimum, must keep within these margins.
+In release 1.1 no endpoint's worst hold path in functional mode started at ``trace_ready``, and sign-off gave the port no hold slack. In release 1.2 the read enable of a FIFO macro has its worst hold path from ``trace_ready``, which gives the port 69.1 ps at FF, and the wrapper reads above give it 111.3 ps against the cores' tree (run r21). The least hold slack at a port, 9.8 ps, is at an AHB-Lite input in shift mode at FF, where the tester's budget has no minimum delay. The least hold slack of the block is no longer at a port. It is 9.5 ps at FF in both modes, inside the block at a register file's read address. The smallest functional margins are 205.4 ps of setup on the retirement inputs beyond their 600 ps budget and 10.7 ps of hold on the scan inputs. A cluster whose wires to these pins take more than their budget, or arrive earlier than the budget's minimum, must keep within these margins.
 
 Scan
 ----
@@ -247,4 +308,4 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,063 t
 What is not covered
 -------------------
 
-The views were checked against the layout and against each other, and read through a wrapper with the cluster's constraints, but the block's timing in the views has not been compared with a flat analysis of the block inside a cluster. The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate. Sign-off's figures of run r16 come from its placement, routing, timing, power and IR checks on the final layout. The release runs r17 to r19 ran every sign-off check and the failing cases of the view checks (``make handoff-check-bad`` and ``make cluster-read-bad``) on the same layout, and all of them passed; run r19 signed release 1.2 off.
+The flat read is the block inside a wrapper, not inside the cluster: one kit flop at each port with no wire between, the cluster's tree as ideal latencies at its flops, and a 50 ps edge at the block's clock pin. The views were compared with it at that edge and at an ideal edge, and agreed within 1 ps at both (run r21); their tables reach from no slew to 319 ps at the clock pin, but other edges were not tried. The router's timer lengthens a gate whose inputs carry one signal, as when two of the block's pins are driven from one net; a view's pins are independent, so a cluster that drives two ports from one signal must read the block flat to see that (the wrapper's launching flops once shared one data input, and the flat read then gave the AHB-Lite inputs up to 43 ps less slack, run r20). The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate. Sign-off's figures of run r16 come from its placement, routing, timing, power and IR checks on the final layout. The release runs r17 to r19 signed release 1.2's layout off; the release run of release 1.3 is recorded in the README.

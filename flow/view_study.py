@@ -56,7 +56,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    lines = ["Run r20: view slack less flat slack in ps, by port (above 0 optimistic).",
+    lines = ["Run r20, written by flow/view_study.py (make view-study): view slack less flat slack in ps,"
+             " by port (above 0 optimistic).",
              "Columns: the read of release 1.2 as shipped, its most optimistic and its least optimistic (or most"
              " pessimistic) port, and the parts of the most optimistic one:",
              "  " + "; ".join(f"{index + 1} {text}" for index, (_, _, text) in enumerate(STEPS)) + ";",
