@@ -7,6 +7,7 @@
 # flat read; the arcs of the view, which hold it, in the view read), and
 # reaches the cluster's flops at the latency of the cluster's own tree
 # (settings/cluster.tcl), scaled to the corner as the block's tree scales.
+# Both take the wrapper's wires from the same parasitics file (CLUSTER_WIRES).
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 set design $::env(TOP)
@@ -54,6 +55,7 @@ switch $read {
         read_liberty $::env(CLUSTER_VIEW)
         read_verilog $cluster_dir/${design}_cluster_$mode.v
         link_design $cluster_top
+        read_spef $::env(CLUSTER_WIRES)
     }
     flat {
         # every library of the corner, the block's final netlist and its
@@ -64,7 +66,7 @@ switch $read {
         read_verilog $cluster_dir/${design}_cluster_$mode.v
         link_design $cluster_top
         read_spef -path $cluster_instance $layout_dir/final.spef
-        read_spef $cluster_dir/${design}_cluster_$mode.spef
+        read_spef $::env(CLUSTER_WIRES)
     }
     default {
         error "no read $read"

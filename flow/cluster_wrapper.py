@@ -26,7 +26,10 @@ def main():
     parser.add_argument("--instance", default=INSTANCE)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--groups", required=True, help="Tcl list of the port groups, for the read")
-    parser.add_argument("--spef", required=True, help="the wrapper's parasitics, for the flat read")
+    parser.add_argument("--spef", required=True, help="the wrapper's parasitics, no wire at any port")
+    parser.add_argument("--wired-spef", required=True, help="the wrapper's parasitics with a wire at every port")
+    parser.add_argument("--wire-ohms", type=float, default=100.0, help="resistance of the wire at each port")
+    parser.add_argument("--wire-ff", type=float, default=20.0, help="capacitance at the far end of that wire")
     args = parser.parse_args()
 
     cell, pins, _ = read_liberty(args.liberty)
@@ -107,22 +110,35 @@ def main():
     for name in nets:
         if name.startswith("launch_data["):
             ports[name] = "I"
-    spef = [f"*SPEF \"ieee 1481-1999\"", f"*DESIGN \"{module}\"", "*DATE \"\"", "*VENDOR \"\"",
-            "*PROGRAM \"flow/cluster_wrapper.py\"", "*VERSION \"\"", "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"",
-            "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM",
-            "*L_UNIT 1 HENRY", "", "*PORTS"]
-    spef += [f"{port} {direction}" for port, direction in ports.items()]
-    spef.append("")
-    for name, (driver, *loads) in nets.items():
+    header = [f"*SPEF \"ieee 1481-1999\"", f"*DESIGN \"{module}\"", "*DATE \"\"", "*VENDOR \"\"",
+              "*PROGRAM \"flow/cluster_wrapper.py\"", "*VERSION \"\"",
+              "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"", "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []",
+              "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "", "*PORTS"]
+    header += [f"{port} {direction}" for port, direction in ports.items()]
+    header.append("")
+
+    # A wired net has its resistance from the driver to the far pin, and its
+    # capacitance at the far pin, so that the driver sees the whole load and
+    # the far pin the slowest edge.
+    def net_lines(name, driver, loads, wire):
         kind = "*P" if ":" not in driver else "*I"
-        spef += [f"*D_NET {name} 0", "*CONN", f"{kind} {driver} {'I' if kind == '*P' else 'O'}"]
-        spef += [f"*I {load} I" for load in loads]
-        spef += ["*CAP", f"1 {driver} 0", "*RES"]
-        spef += [f"{number} {driver} {load} 0.001" for number, load in enumerate(loads, start=1)]
-        spef += ["*END", ""]
-    with open(args.spef, "w") as out:
-        out.write(f"// written by flow/cluster_wrapper.py from {args.liberty}\n")
-        out.write("\n".join(spef))
+        ohms, femtofarads = wire if wire else (0.001, 0.0)
+        lines = [f"*D_NET {name} {femtofarads * 1e-3:.6f}", "*CONN", f"{kind} {driver} {'I' if kind == '*P' else 'O'}"]
+        lines += [f"*I {load} I" for load in loads]
+        lines += ["*CAP", f"1 {driver} 0"]
+        if wire:
+            lines.append(f"2 {loads[0]} {femtofarads * 1e-3:.6f}")
+        lines.append("*RES")
+        lines += [f"{number} {driver} {load} {ohms:g}" for number, load in enumerate(loads, start=1)]
+        return lines + ["*END", ""]
+
+    for path, wire in ((args.spef, None), (args.wired_spef, (args.wire_ohms, args.wire_ff))):
+        spef = list(header)
+        for name, (driver, *loads) in nets.items():
+            spef += net_lines(name, driver, loads, wire if name in grouped else None)
+        with open(path, "w") as out:
+            out.write(f"// written by flow/cluster_wrapper.py from {args.liberty}\n")
+            out.write("\n".join(spef))
 
     # {name direction clock period budget {{port flop timed} ...}}
     entries = []
