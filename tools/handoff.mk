@@ -36,39 +36,51 @@ $(CLUSTER_DIR)/ports_%.csv $(CLUSTER_DIR)/clocks_%.csv: $(VIEW_INPUTS) flow/port
 	@echo "port clocks of the final layout in $(CLUSTER_DIR)/ports_$*.csv and $(CLUSTER_DIR)/clocks_$*.csv"
 
 # The cluster's read of the block: kind (view or flat), mode, corner, view,
-# constraints, and the stem of its report, table and log. A read fails on a
-# group outside its budget or without a timed port, and on a negative slack.
+# constraints, the stem of its report, table and log, and the wrapper's wires.
+# A read fails on a group outside its budget or without a timed port, and on a
+# negative slack.
 cluster_read = $(LAYOUT_ENV) CLUSTER_READ=$(1) CLUSTER_MODE=$(2) CLUSTER_CORNER=$(3) CLUSTER_DIR=$(CLUSTER_DIR) \
-    CLUSTER_VIEW=$(4) CLUSTER_SDC=$(5) CLUSTER_REPORT=$(6).txt CLUSTER_TABLE=$(6).csv \
+    CLUSTER_VIEW=$(4) CLUSTER_SDC=$(5) CLUSTER_REPORT=$(6).txt CLUSTER_TABLE=$(6).csv CLUSTER_WIRES=$(7) \
     laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/cluster_read.tcl > $(6).log 2>&1
 
 # both reads of a mode and corner compared port by port
 cluster_compare = python3 flow/cluster_compare.py --flat $(1) --view $(2) --out $(3).csv --report $(3).txt > $(3).log 2>&1
 
-CLUSTER_READ_INPUTS = flow/cluster_read.tcl flow/settings/cluster.tcl flow/common.tcl flow/corners.tcl
-define cluster_read_rule
-$(CLUSTER_DIR)/view_$(1)_%.csv: $(HANDOFF_DIR)/$(TOP)_$(1)_%.lib $(CLUSTER_READ_INPUTS) $(CLUSTER_DIR)/$(TOP)_cluster_$(1).v \
-        $(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc $(CLUSTER_DIR)/clocks_$(1)_SS.csv $(CLUSTER_DIR)/clocks_$(1)_%.csv
-	@$$(call cluster_read,view,$(1),$$*,$$<,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$(CLUSTER_DIR)/view_$(1)_$$*) \
-	    || { cat $(CLUSTER_DIR)/view_$(1)_$$*.txt 2>/dev/null || tail -n 20 $(CLUSTER_DIR)/view_$(1)_$$*.log; rm -f $$@; exit 1; }
-$(CLUSTER_DIR)/flat_$(1)_%.csv: $(LAYOUT_DIR)/final.odb $(CLUSTER_READ_INPUTS) $(CLUSTER_DIR)/$(TOP)_cluster_$(1).v \
-        $(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc $(CLUSTER_DIR)/clocks_$(1)_SS.csv $(CLUSTER_DIR)/clocks_$(1)_%.csv
-	@$$(call cluster_read,flat,$(1),$$*,none,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$(CLUSTER_DIR)/flat_$(1)_$$*) \
-	    || { cat $(CLUSTER_DIR)/flat_$(1)_$$*.txt 2>/dev/null || tail -n 20 $(CLUSTER_DIR)/flat_$(1)_$$*.log; rm -f $$@; exit 1; }
-$(CLUSTER_DIR)/compare_$(1)_%.txt: $(CLUSTER_DIR)/flat_$(1)_%.csv $(CLUSTER_DIR)/view_$(1)_%.csv flow/cluster_compare.py
-	@$$(call cluster_compare,$$<,$(CLUSTER_DIR)/view_$(1)_$$*.csv,$(CLUSTER_DIR)/compare_$(1)_$$*) \
-	    || { cat $(CLUSTER_DIR)/compare_$(1)_$$*.log; rm -f $$@; exit 1; }
-endef
-$(foreach mode,$(VIEW_MODES),$(eval $(call cluster_read_rule,$(mode))))
+# The reads run with no wire at the ports and with a wire at every port
+# (flow/cluster_wrapper.py), the second in a folder of its own.
+CLUSTER_WIRINGS := bare wired
+wiring_dir = $(if $(filter wired,$(1)),$(CLUSTER_DIR)/wired,$(CLUSTER_DIR))
+wiring_spef = $(CLUSTER_DIR)/$(TOP)_cluster_$(1)$(if $(filter wired,$(2)),_wired).spef
 
-CLUSTER_COMPARES := $(foreach case,$(CLUSTER_CASES),$(CLUSTER_DIR)/compare_$(case).txt)
+CLUSTER_READ_INPUTS = flow/cluster_read.tcl flow/settings/cluster.tcl flow/common.tcl flow/corners.tcl
+# mode, wiring
+define cluster_read_rule
+$(call wiring_dir,$(2))/view_$(1)_%.csv: $(HANDOFF_DIR)/$(TOP)_$(1)_%.lib $(CLUSTER_READ_INPUTS) $(CLUSTER_DIR)/$(TOP)_cluster_$(1).v \
+        $(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc $(CLUSTER_DIR)/clocks_$(1)_SS.csv $(CLUSTER_DIR)/clocks_$(1)_%.csv
+	@mkdir -p $(call wiring_dir,$(2))
+	@$$(call cluster_read,view,$(1),$$*,$$<,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$(call wiring_dir,$(2))/view_$(1)_$$*,$(call wiring_spef,$(1),$(2))) \
+	    || { cat $(call wiring_dir,$(2))/view_$(1)_$$*.txt 2>/dev/null || tail -n 20 $(call wiring_dir,$(2))/view_$(1)_$$*.log; rm -f $$@; exit 1; }
+$(call wiring_dir,$(2))/flat_$(1)_%.csv: $(LAYOUT_DIR)/final.odb $(CLUSTER_READ_INPUTS) $(CLUSTER_DIR)/$(TOP)_cluster_$(1).v \
+        $(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc $(CLUSTER_DIR)/clocks_$(1)_SS.csv $(CLUSTER_DIR)/clocks_$(1)_%.csv
+	@mkdir -p $(call wiring_dir,$(2))
+	@$$(call cluster_read,flat,$(1),$$*,none,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$(call wiring_dir,$(2))/flat_$(1)_$$*,$(call wiring_spef,$(1),$(2))) \
+	    || { cat $(call wiring_dir,$(2))/flat_$(1)_$$*.txt 2>/dev/null || tail -n 20 $(call wiring_dir,$(2))/flat_$(1)_$$*.log; rm -f $$@; exit 1; }
+$(call wiring_dir,$(2))/compare_$(1)_%.txt: $(call wiring_dir,$(2))/flat_$(1)_%.csv $(call wiring_dir,$(2))/view_$(1)_%.csv flow/cluster_compare.py
+	@$$(call cluster_compare,$$<,$(call wiring_dir,$(2))/view_$(1)_$$*.csv,$(call wiring_dir,$(2))/compare_$(1)_$$*) \
+	    || { cat $(call wiring_dir,$(2))/compare_$(1)_$$*.log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach wiring,$(CLUSTER_WIRINGS),$(eval $(call cluster_read_rule,$(mode),$(wiring)))))
+
+CLUSTER_COMPARES := $(foreach wiring,$(CLUSTER_WIRINGS),$(foreach case,$(CLUSTER_CASES),$(call wiring_dir,$(wiring))/compare_$(case).txt))
 # the tables stay for the record and the failing cases
-.SECONDARY: $(foreach case,$(CLUSTER_CASES),$(foreach table,view flat clocks ports,$(CLUSTER_DIR)/$(table)_$(case).csv))
+.SECONDARY: $(foreach case,$(CLUSTER_CASES),$(foreach table,clocks ports,$(CLUSTER_DIR)/$(table)_$(case).csv) \
+    $(foreach wiring,$(CLUSTER_WIRINGS),$(foreach table,view flat,$(call wiring_dir,$(wiring))/$(table)_$(case).csv)))
 
 .PHONY: cluster-read cluster-read-bad
 cluster-read: $(CLUSTER_COMPARES)
-	@cat $(foreach case,$(CLUSTER_CASES),$(CLUSTER_DIR)/view_$(case).txt $(CLUSTER_DIR)/flat_$(case).txt)
-	@cat $(CLUSTER_COMPARES)
+	@cat $(foreach wiring,$(CLUSTER_WIRINGS),$(foreach case,$(CLUSTER_CASES),$(call wiring_dir,$(wiring))/view_$(case).txt \
+	    $(call wiring_dir,$(wiring))/flat_$(case).txt))
+	@for report in $(CLUSTER_COMPARES); do echo "$$report:"; cat $$report; done
 
 # Without the multicycle paths the trace and AHB-Lite groups must miss their
 # budgets; a view with one arc 20 ps faster, and a view read that lacks a port,
@@ -79,7 +91,7 @@ cluster-read-bad: $(HANDOFF_DIR)/$(TOP)_func_SS.lib $(CLUSTER_DIR)/$(TOP)_cluste
         $(CLUSTER_READ_INPUTS) flow/cluster_compare.py flow/view_fault.py
 	@mkdir -p $(CLUSTER_BAD)
 	@grep -v '^set_multicycle_path' $(HANDOFF_DIR)/$(TOP)_func_cluster.sdc > $(CLUSTER_BAD)/$(TOP)_func_cluster.sdc
-	@if $(call cluster_read,view,func,SS,$(HANDOFF_DIR)/$(TOP)_func_SS.lib,$(CLUSTER_BAD)/$(TOP)_func_cluster.sdc,$(CLUSTER_BAD)/view_func_SS_no_multicycle); then \
+	@if $(call cluster_read,view,func,SS,$(HANDOFF_DIR)/$(TOP)_func_SS.lib,$(CLUSTER_BAD)/$(TOP)_func_cluster.sdc,$(CLUSTER_BAD)/view_func_SS_no_multicycle,$(call wiring_spef,func,bare)); then \
 	    cat $(CLUSTER_BAD)/view_func_SS_no_multicycle.txt; echo "the read passed constraints without the multicycle paths"; exit 1; fi
 	@grep -q 'FAIL trace ' $(CLUSTER_BAD)/view_func_SS_no_multicycle.txt && grep -q 'FAIL ahb ' $(CLUSTER_BAD)/view_func_SS_no_multicycle.txt \
 	    || { cat $(CLUSTER_BAD)/view_func_SS_no_multicycle.txt; tail -n 5 $(CLUSTER_BAD)/view_func_SS_no_multicycle.log; \
@@ -88,7 +100,7 @@ cluster-read-bad: $(HANDOFF_DIR)/$(TOP)_func_SS.lib $(CLUSTER_DIR)/$(TOP)_cluste
 	@echo "constraints without the multicycle paths fail the trace and AHB-Lite budgets as they must"
 	@python3 flow/view_fault.py --liberty $(HANDOFF_DIR)/$(TOP)_func_SS.lib --pin trace_valid --faster 20 \
 	    --out $(CLUSTER_BAD)/$(TOP)_func_SS.lib
-	@$(call cluster_read,view,func,SS,$(CLUSTER_BAD)/$(TOP)_func_SS.lib,$(HANDOFF_DIR)/$(TOP)_func_cluster.sdc,$(CLUSTER_BAD)/view_func_SS_faster) \
+	@$(call cluster_read,view,func,SS,$(CLUSTER_BAD)/$(TOP)_func_SS.lib,$(HANDOFF_DIR)/$(TOP)_func_cluster.sdc,$(CLUSTER_BAD)/view_func_SS_faster,$(call wiring_spef,func,bare)) \
 	    || { tail -n 20 $(CLUSTER_BAD)/view_func_SS_faster.log; echo "the read of the faster view failed"; exit 1; }
 	@if $(call cluster_compare,$(CLUSTER_DIR)/flat_func_SS.csv,$(CLUSTER_BAD)/view_func_SS_faster.csv,$(CLUSTER_BAD)/compare_faster); then \
 	    cat $(CLUSTER_BAD)/compare_faster.log; echo "the comparison passed a view with an arc 20 ps faster"; exit 1; fi
@@ -129,10 +141,10 @@ view-study: $(CLUSTER_COMPARES) flow/view_study.py
 	@for case in $(CLUSTER_CASES); do mode=$${case%_*}; corner=$${case#*_}; \
 	    grep -v '^set_timing_derate .*fakeregfile' $(HANDOFF_DIR)/$(TOP)_$${mode}_cluster.sdc \
 	        > $(VIEW_STUDY_DIR)/$(TOP)_$${mode}_cluster_no_macro_derate.sdc; \
-	    CLUSTER_CLOCKS=ideal $(call cluster_read,view,$$mode,$$corner,$(VIEW_STUDY_DIR)/views/$(TOP)_$${case}.lib,$(VIEW_STUDY_DIR)/$(TOP)_$${mode}_cluster.sdc,$(VIEW_STUDY_DIR)/shipped_$$case); \
-	    CLUSTER_CLOCKS=ideal $(call cluster_read,view,$$mode,$$corner,$(VIEW_STUDY_DIR)/views/$(TOP)_$${case}.lib,$(HANDOFF_DIR)/$(TOP)_$${mode}_cluster.sdc,$(VIEW_STUDY_DIR)/constraints_$$case); \
-	    $(call cluster_read,view,$$mode,$$corner,$(VIEW_STUDY_DIR)/views/$(TOP)_$${case}.lib,$(HANDOFF_DIR)/$(TOP)_$${mode}_cluster.sdc,$(VIEW_STUDY_DIR)/propagated_$$case); \
-	    $(call cluster_read,flat,$$mode,$$corner,none,$(VIEW_STUDY_DIR)/$(TOP)_$${mode}_cluster_no_macro_derate.sdc,$(VIEW_STUDY_DIR)/flat_no_macro_derate_$$case); \
+	    CLUSTER_CLOCKS=ideal $(call cluster_read,view,$$mode,$$corner,$(VIEW_STUDY_DIR)/views/$(TOP)_$${case}.lib,$(VIEW_STUDY_DIR)/$(TOP)_$${mode}_cluster.sdc,$(VIEW_STUDY_DIR)/shipped_$$case,$(call wiring_spef,$$mode,bare)); \
+	    CLUSTER_CLOCKS=ideal $(call cluster_read,view,$$mode,$$corner,$(VIEW_STUDY_DIR)/views/$(TOP)_$${case}.lib,$(HANDOFF_DIR)/$(TOP)_$${mode}_cluster.sdc,$(VIEW_STUDY_DIR)/constraints_$$case,$(call wiring_spef,$$mode,bare)); \
+	    $(call cluster_read,view,$$mode,$$corner,$(VIEW_STUDY_DIR)/views/$(TOP)_$${case}.lib,$(HANDOFF_DIR)/$(TOP)_$${mode}_cluster.sdc,$(VIEW_STUDY_DIR)/propagated_$$case,$(call wiring_spef,$$mode,bare)); \
+	    $(call cluster_read,flat,$$mode,$$corner,none,$(VIEW_STUDY_DIR)/$(TOP)_$${mode}_cluster_no_macro_derate.sdc,$(VIEW_STUDY_DIR)/flat_no_macro_derate_$$case,$(call wiring_spef,$$mode,bare)); \
 	    for step in shipped constraints propagated flat_no_macro_derate; do \
 	        test -s $(VIEW_STUDY_DIR)/$${step}_$$case.csv || { tail -n 20 $(VIEW_STUDY_DIR)/$${step}_$$case.log; exit 1; }; done; done
 	python3 flow/view_study.py --study $(VIEW_STUDY_DIR) --cluster $(CLUSTER_DIR) --cases $(CLUSTER_CASES) \
