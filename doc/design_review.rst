@@ -225,7 +225,7 @@ The plan was reviewed before design work by working concrete cases through it, i
    * - V1
      - Release 1.2's integration notes had the cluster read the timing views at ideal clocks, where the timer takes one clock tree path of the pin off every arc (404 ps latest, 287 ps earliest at SS) while the port registers arrive between the two, and the views' checks and arcs held no on-chip variation and the resets' checks held their first stage's clock latency. Against a flat read of the final netlist and parasitics inside the same wrapper, with the cores' flops at the specification's 350 and 420 ps, that read was optimistic at every timed port, by up to 188.9 ps (AHB-Lite input setup, func SS).
      - high
-     - The cluster times the block at propagated clocks. The views' checks carry the block's on-chip variation, their delay arcs take the cluster's, and the resets' checks are written without the first stage's clock latency. ``make cluster-read`` reads each view and the flat block in the same wrapper for each mode and corner, and fails where a port's view slack is more than 2 ps above or 15 ps below the flat slack; the views lie within 0.73 ps below and 0.63 ps above it. Its failing case is a view with the arcs of ``trace_valid`` 20 ps faster.
+     - The cluster times the block at propagated clocks. The views' checks carry the block's on-chip variation, their delay arcs take the cluster's, and the resets' checks are written without the first stage's clock latency. ``make cluster-read`` reads each view and the flat block in the same wrapper for each mode and corner, with no wire at the ports and with a wire of 100 ohm and 20 fF at each, and fails where a port's view slack is more than 2 ps above or 15 ps below the flat slack; the views lie within 1.04 ps below and 0.63 ps above it. Its failing case is a view with the arcs of ``trace_valid`` 20 ps faster.
      - ``make cluster-read`` and ``make cluster-read-bad`` in ``make handoff`` and ``make signoff``; runs r20 and r21
    * - V2
      - The wrapper's launching flops shared one data input, so the timer took them for one signal and lengthened every gate that two of them reach; the flat read gave the AHB-Lite address inputs up to 43 ps less slack than the view read, from the wrapper alone.

@@ -149,9 +149,9 @@ Every port is related to ``core_clk`` in the functional views and to ``scan_clk`
 
 The files name the block's instance ``u_dte`` and take the divided clocks from ports ``half_clk`` and ``quarter_clk``, as the wrapper below has them. The script writes them for the cluster's own names with ``--instance``, ``--core-clock``, ``--half-clock``, ``--quarter-clock``, ``--scan-mode`` and ``--scan-enable``. It writes a multicycle path only where a router session on the final layout (``flow/port_clocks.tcl``) finds every register, clock gate and macro that launches or captures the port on the port's own divided clock, and it stops on any other port. The AHB-Lite inputs that the slave ignores reach no register and get no multicycle path.
 
-The views are read as the cluster would read them, and the block is read flat beside them. A wrapper (``flow/cluster_wrapper.py``) holds the block and one ``DFFHQNx1_ASAP7_75t_R`` at every port of each group, the resets included, on the cluster's clock of that group, and each launching flop has a data input of its own. ``make cluster-read`` times it with the cluster's constraints twice for each mode and corner, in a router session of its own each (``flow/cluster_read.tcl``): once with the timing view as the block, and once with the block's final netlist and its extracted parasitics under the instance, joined to the wrapper's nets by a parasitics file of the wrapper with a resistor of 1 milliohm from each driver to each pin. In both reads the block's clock propagates from its pin, which the cluster's clock reaches in a 50 ps edge, and the wrapper's flops are clocked as ideal pins at the latency of the cluster's tree: 350 ps on ``core_clk`` and ``scan_clk`` and 420 ps on the divided clocks at SS, the specification's insertion delays to which the block was balanced. At FF each figure scales as the block's own tree scales from SS to FF (its mean arrival at FF over that at SS, per clock), because the cores' trees are built from the kit's same buffers and wires: 205.5, 246.4 and 249.9 ps, and 205.2 ps on ``scan_clk``. For every timed port, ``flow/cluster_compare.py`` then takes the setup and hold slack of the worst path through it in each read, and fails where the view's slack is more than 2 ps above the flat slack (optimistic) or more than 15 ps below it (pessimistic), where one read times a port or a check that the other does not, and on a missing table, column or number. Each read also fails on a group outside its budget or without a timed port, and on a negative slack. ``make cluster-read-bad`` shows three failing cases: the functional read without the multicycle paths fails the trace and AHB-Lite budgets, a copy of the func SS view with the arcs of ``trace_valid`` 20 ps faster fails the comparison as 20.3 ps optimistic, and a view read without the row of one port fails it as a port timed in the flat read only.
+The views are read as the cluster would read them, and the block is read flat beside them. A wrapper (``flow/cluster_wrapper.py``) holds the block and one ``DFFHQNx1_ASAP7_75t_R`` at every port of each group, the resets included, on the cluster's clock of that group, and each launching flop has a data input of its own. ``make cluster-read`` times it with the cluster's constraints twice for each mode and corner, in a router session of its own each (``flow/cluster_read.tcl``): once with the timing view as the block, and once with the block's final netlist and its extracted parasitics under the instance, joined to the wrapper's nets by a parasitics file of the wrapper, which both reads take. That file has a resistor of 1 milliohm from each driver to each pin, or at every port a resistor of 100 ohm with 20 fF at the far pin. Each pair of reads runs twice, with no wire at the wrapper's ports and with a wire of 100 ohm and 20 fF at every port, so that the views' load and slew tables are read away from their first points. In both reads the block's clock propagates from its pin, which the cluster's clock reaches in a 50 ps edge, and the wrapper's flops are clocked as ideal pins at the latency of the cluster's tree: 350 ps on ``core_clk`` and ``scan_clk`` and 420 ps on the divided clocks at SS, the specification's insertion delays to which the block was balanced. At FF each figure scales as the block's own tree scales from SS to FF (its mean arrival at FF over that at SS, per clock), because the cores' trees are built from the kit's same buffers and wires: 205.5, 246.4 and 249.9 ps, and 205.2 ps on ``scan_clk``. For every timed port, ``flow/cluster_compare.py`` then takes the setup and hold slack of the worst path through it in each read, and fails where the view's slack is more than 2 ps above the flat slack (optimistic) or more than 15 ps below it (pessimistic), where one read times a port or a check that the other does not, and on a missing table, column or number. Each read also fails on a group outside its budget or without a timed port, and on a negative slack. ``make cluster-read-bad`` shows three failing cases: the functional read without the multicycle paths fails the trace and AHB-Lite budgets, a copy of the func SS view with the arcs of ``trace_valid`` 20 ps faster fails the comparison as 20.3 ps optimistic, and a view read without the row of one port fails it as a port timed in the flat read only.
 
-The functional reads of run r21, in ps, worst slack of each group, flat read against view read:
+The functional reads of run r21 with no wire at the ports, in ps, worst slack of each group, flat read against view read:
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ The functional reads of run r21, in ps, worst slack of each group, flat read aga
      - 1,017.3 / 1,017.2
      - no hold check
 
-At every port of both modes, at SS and FF, setup and hold, the view's slack lies between 0.73 ps below and 0.63 ps above the flat slack (2,291 checks in each mode and corner; half of them within 0.30 ps at SS and 0.15 ps at FF in functional mode, 0.41 and 0.21 ps in shift mode). Both reads time the same ports: every port but the clock pins, ``scan_mode``, ``scan_en`` and the nine AHB-Lite inputs that reach no register. What is left comes from the tables: each arc is read between the slew and load points at which it was written, and its values are rounded to 0.01 ps. The least slack of a read is the hold at the cluster's flops that capture the AHB-Lite outputs at FF, 13.6 ps, and at the scan outputs in shift mode at FF, 14.0 ps: these flops sit at the scaled reference latency (249.9 and 205.2 ps), while the block's port registers of those clocks arrive at 228.1 and 208.0 ps on average. A cluster whose tree clocks these flops later than the reference must repair their hold. In shift mode every group keeps more than 6,100 ps of margin on the tester's budget.
+At every port of both modes, at SS and FF, setup and hold, the view's slack lies between 0.73 ps below and 0.63 ps above the flat slack with no wire at the ports (2,291 checks in each mode and corner; half of them within 0.30 ps at SS and 0.15 ps at FF in functional mode, 0.41 and 0.21 ps in shift mode), and between 1.04 ps below and 0.36 ps above it with the wire. Both reads time the same ports: every port but the clock pins, ``scan_mode``, ``scan_en`` and the nine AHB-Lite inputs that reach no register. What is left comes from the tables: each arc is read between the slew and load points at which it was written, and its values are rounded to 0.01 ps. The least slack of a read is the hold at the cluster's flops that capture the AHB-Lite outputs at FF, 13.6 ps, and at the scan outputs in shift mode at FF, 14.0 ps: these flops sit at the scaled reference latency (249.9 and 205.2 ps), while the block's port registers of those clocks arrive at 228.1 and 208.0 ps on average. A cluster whose tree clocks these flops later than the reference must repair their hold. In shift mode every group keeps more than 6,100 ps of margin on the tester's budget.
 
 Run r20 read the views of release 1.2, rebuilt from that release's scripts on this same layout, as release 1.2's notes had the cluster read them: at ideal clocks, with release 1.2's cluster constraints. Against the flat read above, that read was optimistic at every timed port, most of all on the inputs and on the hold of the outputs:
 
@@ -308,4 +308,4 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,063 t
 What is not covered
 -------------------
 
-The flat read is the block inside a wrapper, not inside the cluster: one kit flop at each port with no wire between, the cluster's tree as ideal latencies at its flops, and a 50 ps edge at the block's clock pin. The views were compared with it at that edge and at an ideal edge, and agreed within 1 ps at both (run r21); their tables reach from no slew to 319 ps at the clock pin, but other edges were not tried. The router's timer lengthens a gate whose inputs carry one signal, as when two of the block's pins are driven from one net; a view's pins are independent, so a cluster that drives two ports from one signal must read the block flat to see that (the wrapper's launching flops once shared one data input, and the flat read then gave the AHB-Lite inputs up to 43 ps less slack, run r20). The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate. Sign-off's figures of run r16 come from its placement, routing, timing, power and IR checks on the final layout. The release runs r17 to r19 signed release 1.2's layout off; the release run of release 1.3 is recorded in the README.
+The flat read is the block inside a wrapper, not inside the cluster: one kit flop at each port with no wire between, the cluster's tree as ideal latencies at its flops, and a 50 ps edge at the block's clock pin. The views were compared with it at that edge and at an ideal edge, and agreed within 1 ps at both (run r21); their tables reach from no slew to 319 ps at the clock pin, but other edges were not tried. With 80 fF at the far end of every port's wire, where the kit flop's edge at an input passes the 320 ps that the views allow, the view read of three valid inputs was up to 6.8 ps optimistic in hold (run r21); a cluster must keep its edges at the block's pins within the views' limits. The router's timer lengthens a gate whose inputs carry one signal, as when two of the block's pins are driven from one net; a view's pins are independent, so a cluster that drives two ports from one signal must read the block flat to see that (the wrapper's launching flops once shared one data input, and the flat read then gave the AHB-Lite inputs up to 43 ps less slack, run r20). The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate. Sign-off's figures of run r16 come from its placement, routing, timing, power and IR checks on the final layout. The release runs r17 to r19 signed release 1.2's layout off; the release run of release 1.3 is recorded in the README.

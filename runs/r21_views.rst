@@ -1,7 +1,7 @@
 r21: the timing views of release 1.3 against the flat read
 ==========================================================
 
-This run writes the views of release 1.3 from the final layout of release 1.2 (``final.def`` MD5 8528c48343a524c357858a4cf380f449, ``final.v`` MD5 35514a501efa076d5d1f71ae2b827acf) and reads each of them beside the flat read of the block, for both modes at SS and FF, with ``make handoff handoff-check-bad`` at commit 2c56bc7. No layout step ran again. The comparison reports are in ``runs/r21_compare.txt``.
+This run writes the views of release 1.3 from the final layout of release 1.2 (``final.def`` MD5 8528c48343a524c357858a4cf380f449, ``final.v`` MD5 35514a501efa076d5d1f71ae2b827acf) and reads each of them beside the flat read of the block, for both modes at SS and FF, with ``make handoff handoff-check-bad`` at commit a0aae38. No layout step ran again. The comparison reports are in ``runs/r21_compare.txt``.
 
 Steps to the views
 ------------------
@@ -32,11 +32,14 @@ Each step was judged by reading every view and the flat read through the same wr
    * - both reads with a 50 ps edge at the clock pins
      - every port -0.7 to +0.6
      - the tables hold at the edge of the cluster's tree
+   * - both reads with a wire of 100 ohm and 5, 20 or 80 fF at the far end of every input's or every output's wire, in both reads' parasitics
+     - 5 and 20 fF: every port -1.0 to +0.6 (FF alike); 80 fF at the outputs: -2.5 to +1.6; 80 fF at the inputs: -3.5 to +6.8, at the hold of ``ret0_valid``, ``ret3_valid`` and ``ret5_valid``
+     - the load and slew tables hold while the edges stay within the views' limits; at 80 fF the kit flop's edge at an input is about 870 ps against the views' 320 ps limit. A first try put the load on with ``set_load``, which replaces a net's extracted parasitics in the flat read and showed errors of up to 37 ps that were the experiment's own
 
 Result
 ------
 
-``make cluster-read`` passes: in both modes at SS and FF every timed port's setup and hold slack in the view lies within 0.73 ps below and 0.63 ps above the flat slack, against the limits of 2 ps of optimism and 15 ps of pessimism, and both reads time the same ports and checks (1,156 ports in the wrapper, of which 9 AHB-Lite inputs reach no register in either read, and the resets have no hold check in either). Distribution of view slack less flat slack over the 2,291 checks of each mode and corner:
+``make cluster-read`` passes. It reads each view and the flat block with no wire at the wrapper's ports and with 100 ohm and 20 fF at each. In both modes at SS and FF every timed port's setup and hold slack in the view lies within 0.73 ps below and 0.63 ps above the flat slack with no wire, and within 1.04 ps below and 0.36 ps above it with the wire, against the limits of 2 ps of optimism and 15 ps of pessimism, and both reads time the same ports and checks (1,156 ports in the wrapper, of which 9 AHB-Lite inputs reach no register in either read, and the resets have no hold check in either). Distribution of view slack less flat slack over the 2,291 checks of each mode and corner, with no wire and with the wire:
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +84,38 @@ Result
      - 965
      - 0
      - 0.21
+   * - func SS, wired
+     - -0.96
+     - +0.25
+     - 173
+     - 977
+     - 1,141
+     - 0
+     - 0.02
+   * - func FF, wired
+     - -1.04
+     - +0.36
+     - 168
+     - 375
+     - 1,748
+     - 0
+     - 0.01
+   * - shift SS, wired
+     - -0.96
+     - +0.27
+     - 173
+     - 975
+     - 1,143
+     - 0
+     - 0.12
+   * - shift FF, wired
+     - -0.82
+     - +0.30
+     - 83
+     - 1,060
+     - 1,148
+     - 0
+     - 0.07
 
 The residue comes from the tables: each arc is read between the slew and load points at which it was written, and its values are rounded to 0.01 ps. The budgets hold in every read: the least margin in functional mode is 217.3 ps beyond the retirement inputs' 600 ps at SS (217.5 ps flat), and in shift mode 6,220 ps beyond the tester's 2,500 ps at the AHB-Lite inputs. The least hold slack of a read, 13.6 ps at the cluster's flops that capture the AHB-Lite outputs at func FF, is the cluster's: it follows from the reference latency of those flops (249.9 ps) against the block's ``quarter_clk`` port registers (228.1 ps on average).
 
