@@ -98,12 +98,12 @@ $(HANDOFF_DIR)/$(TOP)_shift_cluster.sdc: $(CLUSTER_SOURCES) $(HANDOFF_DIR)/$(TOP
 
 # the wrapper that reads each view as the cluster would, with no wire at its
 # ports and with 100 ohms and 20 fF at each
-$(CLUSTER_DIR)/$(TOP)_cluster_%.v $(CLUSTER_DIR)/groups_%.tcl $(CLUSTER_DIR)/$(TOP)_cluster_%.spef \
+$(CLUSTER_DIR)/$(TOP)_cluster_%.v $(CLUSTER_DIR)/groups_%.tcl $(CLUSTER_DIR)/expected_%.csv $(CLUSTER_DIR)/$(TOP)_cluster_%.spef \
         $(CLUSTER_DIR)/$(TOP)_cluster_%_wired.spef: $(CLUSTER_SOURCES) flow/cluster_wrapper.py $(HANDOFF_DIR)/$(TOP)_%_SS.lib
 	@mkdir -p $(CLUSTER_DIR)
 	python3 flow/cluster_wrapper.py --mode $* --design $(TOP) --liberty $(HANDOFF_DIR)/$(TOP)_$*_SS.lib \
 	    --limits signoff/$(TOP).limits.toml --config signoff/$(TOP).toml \
-	    --netlist $(CLUSTER_DIR)/$(TOP)_cluster_$*.v --groups $(CLUSTER_DIR)/groups_$*.tcl \
+	    --netlist $(CLUSTER_DIR)/$(TOP)_cluster_$*.v --groups $(CLUSTER_DIR)/groups_$*.tcl --expected $(CLUSTER_DIR)/expected_$*.csv \
 	    --spef $(CLUSTER_DIR)/$(TOP)_cluster_$*.spef --wired-spef $(CLUSTER_DIR)/$(TOP)_cluster_$*_wired.spef \
 	    --wire-ohms 100 --wire-ff 20
 

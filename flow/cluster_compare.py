@@ -4,38 +4,59 @@ slack of its flat read of the final layout, for one mode and corner.
 
 A view is optimistic at a port where its slack is above the flat slack, and
 pessimistic where it is below. The comparison fails where a view is more
-optimistic or more pessimistic than the limits allow, where one read times a
-port or a check that the other does not, and where a table lacks a port, a
-column or a number.
+optimistic or more pessimistic than the limits allow, where a read lacks a
+port or a check that the wrapper expects or times one that it does not, and
+where a table has another column, a short or long row, a repeated port, a row
+of another read, mode or corner, or a value that is no finite number.
 """
 import argparse
 import csv
+import math
 import sys
 
 COLUMNS = ["read", "mode", "corner", "group", "direction", "port", "setup_ps", "hold_ps", "outside_ps", "budget_ps"]
 CHECKS = ("setup", "hold")
 
 
-def read_table(path, read):
+def read_table(path, read, mode, corner, faults):
     with open(path, newline="") as file:
         table = csv.DictReader(file)
         if table.fieldnames != COLUMNS:
             sys.exit(f"{path}: columns {table.fieldnames}, not {COLUMNS}")
         rows = {}
         for number, row in enumerate(table, start=2):
-            if row["read"] != read:
-                sys.exit(f"{path}:{number}: read {row['read']}, not {read}")
+            where = f"{path}:{number}"
+            if None in row or None in row.values():
+                faults.append(f"{where}: {len(COLUMNS)} fields expected")
+                continue
+            if (row["read"], row["mode"], row["corner"]) != (read, mode, corner):
+                faults.append(f"{where}: a row of {row['read']} {row['mode']} {row['corner']}, not {read} {mode} {corner}")
+                continue
+            if row["port"] in rows:
+                faults.append(f"{where}: {row['port']} again")
+                continue
             for check in CHECKS:
                 value = row[f"{check}_ps"]
-                if value != "none":
-                    try:
-                        row[f"{check}_ps"] = float(value)
-                    except ValueError:
-                        sys.exit(f"{path}:{number}: {check} slack '{value}' is no number")
+                if value == "none":
+                    row[check] = None
+                    continue
+                try:
+                    row[check] = float(value)
+                except ValueError:
+                    row[check] = math.nan
+                if not math.isfinite(row[check]):
+                    faults.append(f"{where}: {check} slack '{value}' of {row['port']} is no finite number")
+                    row[check] = None
             rows[row["port"]] = row
-    if not rows:
-        sys.exit(f"{path}: no port")
     return rows
+
+
+def read_expected(path):
+    with open(path, newline="") as file:
+        rows = list(csv.DictReader(file))
+    if not rows or list(rows[0]) != ["port", "group", "direction", "setup", "hold"]:
+        sys.exit(f"{path}: no expected checks")
+    return {row["port"]: row for row in rows}
 
 
 def quantile(values, fraction):
@@ -47,36 +68,47 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--flat", required=True, help="the flat read's table")
     parser.add_argument("--view", required=True, help="the view read's table")
+    parser.add_argument("--expected", required=True, help="the wrapper's ports and the checks each must have")
+    parser.add_argument("--mode", required=True)
+    parser.add_argument("--corner", required=True)
     parser.add_argument("--optimism", type=float, default=2.0, help="largest optimism allowed, ps")
     parser.add_argument("--pessimism", type=float, default=15.0, help="largest pessimism allowed, ps")
     parser.add_argument("--out", required=True, help="the comparison, one line a port and check")
     parser.add_argument("--report", required=True, help="the summary by group")
     args = parser.parse_args()
 
-    flat = read_table(args.flat, "flat")
-    view = read_table(args.view, "view")
     faults = []
-    for port in sorted(set(flat) ^ set(view)):
-        faults.append(f"{port}: in the {'flat' if port in flat else 'view'} read's table only")
+    expected = read_expected(args.expected)
+    flat = read_table(args.flat, "flat", args.mode, args.corner, faults)
+    view = read_table(args.view, "view", args.mode, args.corner, faults)
+    for name, table in (("flat", flat), ("view", view)):
+        for port in sorted(set(expected) - set(table)):
+            faults.append(f"{port}: missing from the {name} read's table")
+        for port in sorted(set(table) - set(expected)):
+            faults.append(f"{port}: in the {name} read's table, but no port of the wrapper")
 
     groups = {}
     lines = ["group,direction,port,check,flat_ps,view_ps,view_minus_flat_ps"]
-    for port, row in flat.items():
-        if port not in view:
-            continue
-        other = view[port]
-        key = (row["group"], row["direction"])
-        if (other["group"], other["direction"]) != key:
-            faults.append(f"{port}: {key} in the flat read, {(other['group'], other['direction'])} in the view read")
-            continue
+    for port, want in expected.items():
+        key = (want["group"], want["direction"])
         entry = groups.setdefault(key, {check: [] for check in CHECKS})
+        if port not in flat or port not in view:
+            continue
+        for name, row in (("flat", flat[port]), ("view", view[port])):
+            if (row["group"], row["direction"]) != key:
+                faults.append(f"{port}: {row['group']} {row['direction']} in the {name} read, not {key[0]} {key[1]}")
         for check in CHECKS:
-            mine, theirs = row[f"{check}_ps"], other[f"{check}_ps"]
-            if (mine == "none") != (theirs == "none"):
-                timed = "flat" if theirs == "none" else "view"
-                faults.append(f"{key[0]} {key[1]}s: {port} has a {check} path in the {timed} read only")
-                continue
-            if mine == "none":
+            mine, theirs = flat[port][check], view[port][check]
+            if want[check] == "1":
+                missing = [name for name, value in (("flat", mine), ("view", theirs)) if value is None]
+                if missing:
+                    faults.append(f"{key[0]} {key[1]}s: {port} has no {check} slack in the {' and '.join(missing)} read")
+                    continue
+            else:
+                timed = [name for name, value in (("flat", mine), ("view", theirs)) if value is not None]
+                if timed:
+                    faults.append(f"{key[0]} {key[1]}s: {port} has a {check} slack in the {' and '.join(timed)} read,"
+                                  f" where the wrapper expects none")
                 continue
             difference = theirs - mine
             entry[check].append((difference, port))
@@ -88,9 +120,7 @@ def main():
                 faults.append(f"{key[0]} {key[1]}s: {port} {check} slack {theirs:.1f} ps in the view against"
                               f" {mine:.1f} ps flat, {-difference:.1f} ps pessimistic")
 
-    mode = next(iter(flat.values()))["mode"]
-    corner = next(iter(flat.values()))["corner"]
-    report = [f"view against flat, {mode} {corner}: view slack less flat slack in ps"
+    report = [f"view against flat, {args.mode} {args.corner}: view slack less flat slack in ps"
               f" (above 0 optimistic, limit {args.optimism:g}; below 0 pessimistic, limit {args.pessimism:g})",
               f"{'group':<10} {'dir':<6} {'check':<5} {'ports':>5} {'most optimistic':>30} {'most pessimistic':>30}"
               f" {'median':>7} {'p90':>7}"]
@@ -122,8 +152,8 @@ def main():
     if faults:
         for fault in faults[:20]:
             print(f"FAIL {fault}")
-        sys.exit(f"{len(faults)} ports where the view and the flat read disagree beyond the limits, {mode} {corner}")
-    print(f"view against flat, {mode} {corner}: every port within the limits")
+        sys.exit(f"{len(faults)} faults in the comparison of the view with the flat read, {args.mode} {args.corner}")
+    print(f"view against flat, {args.mode} {args.corner}: every port within the limits")
 
 
 if __name__ == "__main__":

@@ -20,6 +20,9 @@ set table_file $::env(CLUSTER_TABLE)
 
 set corners [list $corner]
 source_settings cluster
+if {[info exists ::env(CLUSTER_CLOCK_SLEW)]} {
+    set cluster_clock_slew $::env(CLUSTER_CLOCK_SLEW)
+}
 source $cluster_dir/groups_$mode.tcl
 
 # mean arrival of each clock at the block's registers, from the port clock table

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--wired-spef", required=True, help="the wrapper's parasitics with a wire at every port")
     parser.add_argument("--wire-ohms", type=float, default=100.0, help="resistance of the wire at each port")
     parser.add_argument("--wire-ff", type=float, default=20.0, help="capacitance at the far end of that wire")
+    parser.add_argument("--expected", required=True, help="the checks that both reads must time at each port")
     args = parser.parse_args()
 
     cell, pins, _ = read_liberty(args.liberty)
@@ -152,6 +153,16 @@ def main():
         out.write(f"set cluster_top {module}\nset cluster_instance {args.instance}\n")
         out.write(f"set cluster_flop {args.flop}\nset cluster_block_clock {view_clock}\n")
         out.write("set cluster_groups {\n" + "\n".join(entries) + "\n}\n")
+
+    # A port with an arc in the view has a setup check in both reads, and a
+    # hold check unless its group is bounded by a maximum delay alone.
+    with open(args.expected, "w") as out:
+        out.write("port,group,direction,setup,hold\n")
+        for group in groups:
+            for port in group["ports"]:
+                setup = port in timed
+                hold = setup and group["budget"] is not None
+                out.write(f"{port},{group['name']},{group['direction']},{int(setup)},{int(hold)}\n")
     print(f"{args.netlist}: {module}, {sum(len(group['ports']) for group in groups)} flops in {len(groups)} groups")
 
 

@@ -16,6 +16,9 @@ foreach file $::env(SDC_FILES) {
 }
 # the cluster's clock edge at the block's clock pins (settings/cluster.tcl)
 source_settings cluster
+if {[info exists ::env(CLUSTER_CLOCK_SLEW)]} {
+    set cluster_clock_slew $::env(CLUSTER_CLOCK_SLEW)
+}
 set_input_transition $cluster_clock_slew [get_ports $cluster_clock_pins]
 
 proc clock_names {pin} {

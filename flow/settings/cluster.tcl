@@ -12,6 +12,7 @@ set cluster_insertion(scan_clk) 350
 
 # The edge of the cluster's clock at the block's clock pins, in ps: a leaf of
 # the cluster's tree, within the 60 ps that sign-off allows at a clock pin.
-# The reads and the latencies that the cluster balances to are taken with it.
+# The reads and the latencies that the cluster balances to are taken with it;
+# CLUSTER_CLOCK_SLEW in the environment tries another edge.
 set cluster_clock_slew 50
 set cluster_clock_pins {core_clk scan_clk}
