@@ -43,8 +43,10 @@ cluster_read = $(LAYOUT_ENV) CLUSTER_READ=$(1) CLUSTER_MODE=$(2) CLUSTER_CORNER=
     CLUSTER_VIEW=$(4) CLUSTER_SDC=$(5) CLUSTER_REPORT=$(6).txt CLUSTER_TABLE=$(6).csv CLUSTER_WIRES=$(7) \
     laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/cluster_read.tcl > $(6).log 2>&1
 
-# both reads of a mode and corner compared port by port
-cluster_compare = python3 flow/cluster_compare.py --flat $(1) --view $(2) --out $(3).csv --report $(3).txt > $(3).log 2>&1
+# both reads of a mode and corner compared port by port: flat table, view
+# table, stem, mode, corner
+cluster_compare = python3 flow/cluster_compare.py --flat $(1) --view $(2) --out $(3).csv --report $(3).txt \
+    --expected $(CLUSTER_DIR)/expected_$(4).csv --mode $(4) --corner $(5) > $(3).log 2>&1
 
 # The reads run with no wire at the ports and with a wire at every port
 # (flow/cluster_wrapper.py), the second in a folder of its own.
@@ -65,15 +67,17 @@ $(call wiring_dir,$(2))/flat_$(1)_%.csv: $(LAYOUT_DIR)/final.odb $(CLUSTER_READ_
 	@mkdir -p $(call wiring_dir,$(2))
 	@$$(call cluster_read,flat,$(1),$$*,none,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$(call wiring_dir,$(2))/flat_$(1)_$$*,$(call wiring_spef,$(1),$(2))) \
 	    || { cat $(call wiring_dir,$(2))/flat_$(1)_$$*.txt 2>/dev/null || tail -n 20 $(call wiring_dir,$(2))/flat_$(1)_$$*.log; rm -f $$@; exit 1; }
-$(call wiring_dir,$(2))/compare_$(1)_%.txt: $(call wiring_dir,$(2))/flat_$(1)_%.csv $(call wiring_dir,$(2))/view_$(1)_%.csv flow/cluster_compare.py
-	@$$(call cluster_compare,$$<,$(call wiring_dir,$(2))/view_$(1)_$$*.csv,$(call wiring_dir,$(2))/compare_$(1)_$$*) \
+$(call wiring_dir,$(2))/compare_$(1)_%.txt: $(call wiring_dir,$(2))/flat_$(1)_%.csv $(call wiring_dir,$(2))/view_$(1)_%.csv \
+        $(CLUSTER_DIR)/expected_$(1).csv flow/cluster_compare.py
+	@$$(call cluster_compare,$$<,$(call wiring_dir,$(2))/view_$(1)_$$*.csv,$(call wiring_dir,$(2))/compare_$(1)_$$*,$(1),$$*) \
 	    || { cat $(call wiring_dir,$(2))/compare_$(1)_$$*.log; rm -f $$@; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach wiring,$(CLUSTER_WIRINGS),$(eval $(call cluster_read_rule,$(mode),$(wiring)))))
 
 CLUSTER_COMPARES := $(foreach wiring,$(CLUSTER_WIRINGS),$(foreach case,$(CLUSTER_CASES),$(call wiring_dir,$(wiring))/compare_$(case).txt))
 # the tables stay for the record and the failing cases
-.SECONDARY: $(foreach case,$(CLUSTER_CASES),$(foreach table,clocks ports,$(CLUSTER_DIR)/$(table)_$(case).csv) \
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(CLUSTER_DIR)/expected_$(mode).csv) \
+    $(foreach case,$(CLUSTER_CASES),$(foreach table,clocks ports,$(CLUSTER_DIR)/$(table)_$(case).csv) \
     $(foreach wiring,$(CLUSTER_WIRINGS),$(foreach table,view flat,$(call wiring_dir,$(wiring))/$(table)_$(case).csv)))
 
 .PHONY: cluster-read cluster-read-bad
@@ -83,12 +87,13 @@ cluster-read: $(CLUSTER_COMPARES)
 	@for report in $(CLUSTER_COMPARES); do echo "$$report:"; cat $$report; done
 
 # Without the multicycle paths the trace and AHB-Lite groups must miss their
-# budgets; a view with one arc 20 ps faster, and a view read that lacks a port,
-# must fail the comparison with the flat read.
+# budgets; a view with one arc 20 ps faster, a view read that lacks a port,
+# reads that both lack a group, and a slack that is no number must fail the
+# comparison with the flat read.
 CLUSTER_BAD := $(CLUSTER_DIR)/bad
 cluster-read-bad: $(HANDOFF_DIR)/$(TOP)_func_SS.lib $(CLUSTER_DIR)/$(TOP)_cluster_func.v $(HANDOFF_DIR)/$(TOP)_func_cluster.sdc \
         $(CLUSTER_DIR)/flat_func_SS.csv $(CLUSTER_DIR)/view_func_SS.csv $(CLUSTER_DIR)/clocks_func_SS.csv \
-        $(CLUSTER_READ_INPUTS) flow/cluster_compare.py flow/view_fault.py
+        $(CLUSTER_DIR)/expected_func.csv $(CLUSTER_READ_INPUTS) flow/cluster_compare.py flow/view_fault.py
 	@mkdir -p $(CLUSTER_BAD)
 	@grep -v '^set_multicycle_path' $(HANDOFF_DIR)/$(TOP)_func_cluster.sdc > $(CLUSTER_BAD)/$(TOP)_func_cluster.sdc
 	@if $(call cluster_read,view,func,SS,$(HANDOFF_DIR)/$(TOP)_func_SS.lib,$(CLUSTER_BAD)/$(TOP)_func_cluster.sdc,$(CLUSTER_BAD)/view_func_SS_no_multicycle,$(call wiring_spef,func,bare)); then \
@@ -102,19 +107,32 @@ cluster-read-bad: $(HANDOFF_DIR)/$(TOP)_func_SS.lib $(CLUSTER_DIR)/$(TOP)_cluste
 	    --out $(CLUSTER_BAD)/$(TOP)_func_SS.lib
 	@$(call cluster_read,view,func,SS,$(CLUSTER_BAD)/$(TOP)_func_SS.lib,$(HANDOFF_DIR)/$(TOP)_func_cluster.sdc,$(CLUSTER_BAD)/view_func_SS_faster,$(call wiring_spef,func,bare)) \
 	    || { tail -n 20 $(CLUSTER_BAD)/view_func_SS_faster.log; echo "the read of the faster view failed"; exit 1; }
-	@if $(call cluster_compare,$(CLUSTER_DIR)/flat_func_SS.csv,$(CLUSTER_BAD)/view_func_SS_faster.csv,$(CLUSTER_BAD)/compare_faster); then \
+	@if $(call cluster_compare,$(CLUSTER_DIR)/flat_func_SS.csv,$(CLUSTER_BAD)/view_func_SS_faster.csv,$(CLUSTER_BAD)/compare_faster,func,SS); then \
 	    cat $(CLUSTER_BAD)/compare_faster.log; echo "the comparison passed a view with an arc 20 ps faster"; exit 1; fi
-	@grep -q 'FAIL trace outputs: trace_valid setup slack .* optimistic' $(CLUSTER_BAD)/compare_faster.log \
+	@grep -q 'FAIL trace outputs: trace_valid setup slack .* optimistic' $(CLUSTER_BAD)/compare_faster.txt \
 	    || { cat $(CLUSTER_BAD)/compare_faster.log; echo "the faster arc of trace_valid is not reported"; exit 1; }
-	@grep 'FAIL' $(CLUSTER_BAD)/compare_faster.log | head -n 2
+	@grep 'FAIL' $(CLUSTER_BAD)/compare_faster.txt | head -n 2
 	@echo "a view with the arcs of trace_valid 20 ps faster fails the comparison as it must"
 	@grep -v '^view,func,SS,retirement,input,ret3_data\[7\],' $(CLUSTER_DIR)/view_func_SS.csv > $(CLUSTER_BAD)/view_func_SS_lacking.csv
-	@if $(call cluster_compare,$(CLUSTER_DIR)/flat_func_SS.csv,$(CLUSTER_BAD)/view_func_SS_lacking.csv,$(CLUSTER_BAD)/compare_lacking); then \
+	@if $(call cluster_compare,$(CLUSTER_DIR)/flat_func_SS.csv,$(CLUSTER_BAD)/view_func_SS_lacking.csv,$(CLUSTER_BAD)/compare_lacking,func,SS); then \
 	    cat $(CLUSTER_BAD)/compare_lacking.log; echo "the comparison passed a view read without a port"; exit 1; fi
-	@grep -qF 'ret3_data[7]: in the flat read' $(CLUSTER_BAD)/compare_lacking.log \
+	@grep -qF 'ret3_data[7]: missing from the view read' $(CLUSTER_BAD)/compare_lacking.txt \
 	    || { cat $(CLUSTER_BAD)/compare_lacking.log; echo "the port missing from the view read is not reported"; exit 1; }
-	@grep 'FAIL' $(CLUSTER_BAD)/compare_lacking.log | head -n 1
+	@grep 'FAIL' $(CLUSTER_BAD)/compare_lacking.txt | head -n 1
 	@echo "a view read without a port fails the comparison as it must"
+	@grep -v '^[a-z]*,func,SS,ahb,output,' $(CLUSTER_DIR)/flat_func_SS.csv > $(CLUSTER_BAD)/flat_func_SS_no_group.csv
+	@grep -v '^[a-z]*,func,SS,ahb,output,' $(CLUSTER_DIR)/view_func_SS.csv > $(CLUSTER_BAD)/view_func_SS_no_group.csv
+	@if $(call cluster_compare,$(CLUSTER_BAD)/flat_func_SS_no_group.csv,$(CLUSTER_BAD)/view_func_SS_no_group.csv,$(CLUSTER_BAD)/compare_no_group,func,SS); then \
+	    cat $(CLUSTER_BAD)/compare_no_group.log; echo "the comparison passed reads without the AHB-Lite outputs"; exit 1; fi
+	@grep -qF 'ahb_hresp: missing from the flat read' $(CLUSTER_BAD)/compare_no_group.txt \
+	    || { cat $(CLUSTER_BAD)/compare_no_group.log; echo "the group missing from both reads is not reported"; exit 1; }
+	@echo "reads without the AHB-Lite outputs fail the comparison as they must"
+	@sed 's/^\(view,func,SS,trace,output,trace_valid,\)[^,]*,/\1nan,/' $(CLUSTER_DIR)/view_func_SS.csv > $(CLUSTER_BAD)/view_func_SS_nan.csv
+	@if $(call cluster_compare,$(CLUSTER_DIR)/flat_func_SS.csv,$(CLUSTER_BAD)/view_func_SS_nan.csv,$(CLUSTER_BAD)/compare_nan,func,SS); then \
+	    cat $(CLUSTER_BAD)/compare_nan.log; echo "the comparison passed a slack that is no number"; exit 1; fi
+	@grep -q "setup slack 'nan' of trace_valid is no finite number" $(CLUSTER_BAD)/compare_nan.txt \
+	    || { cat $(CLUSTER_BAD)/compare_nan.log; echo "the slack that is no number is not reported"; exit 1; }
+	@echo "a view read with a slack that is no number fails the comparison as it must"
 
 # Run r20: the views of release 1.2 (written by that release's scripts from
 # this layout) read as release 1.2's integration notes had the cluster read
