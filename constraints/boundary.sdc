@@ -1,7 +1,7 @@
 # The block's timing views leave out drivers and loads (timing_view set),
 # because the cluster's own drive the block's pins, and a driver kept here
 # would be counted into every arc. They keep the on-chip variation, which
-# they carry inside their arcs.
+# the views carry inside their setup and hold checks.
 if {!([info exists ::timing_view] && $::timing_view)} {
     # port drivers and loads
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

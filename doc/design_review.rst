@@ -1,7 +1,7 @@
 Cobh-DTE design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T13, and those found by the layout runs P1 and P2. The clock and scan plan of release 1.2 (plan, section Clock trees) was reviewed before its layout runs in the same way, by an engineer who had no part in it, working cases through the requirements and the plan; its findings are C1 to C11. The views of release 1.2 were then compared port by port with a flat read of the block (run r20), which gave V1 to V3. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
+The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T13, and those found by the layout runs P1 and P2. The clock and scan plan of release 1.2 (plan, section Clock trees) was reviewed before its layout runs in the same way, by an engineer who had no part in it, working cases through the requirements and the plan; its findings are C1 to C11. The views of release 1.2 were then compared port by port with a flat read of the block (run r20), which gave V1 to V3, and reading the block with other derates and altered tables gave V4 and V5. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -237,4 +237,14 @@ The plan was reviewed before design work by working concrete cases through it, i
      - medium
      - The wrapper writes a parasitics file of its own that joins each driver outside the block to the block's pin, and the flat read reads it after the block's.
      - ``flow/cluster_wrapper.py``, ``flow/cluster_read.tcl``; run r20
+   * - V4
+     - The views carry the block's 5% of on-chip variation in their checks and take the cluster's on their nominal delay arcs, so they are exact only where the cluster's variation is 5% on every cell and wire, alike on clock and data. With 8% on the clock and 5% on the data the view read was up to 12.5 ps optimistic at SS (an output's arc holds the block's clock tree but takes the data derate), and with 8% everywhere up to 38.2 ps on the inputs.
+     - medium
+     - None in the views. The integration notes state the condition, and that a cluster with another variation must read the block flat or write the views again with its derates.
+     - run r21 (the cluster's constraints with the derates changed, both reads)
+   * - V5
+     - The comparison of the two reads had no list of the ports and checks to expect, so reads that both lacked a group, a slack that is no number, a repeated row or a row of another mode passed it.
+     - medium
+     - The wrapper writes the checks that each port must have, and the comparison fails on a port or check missing from either read, a repeated port, a row of the wrong width, read, mode or corner, and a slack that is no finite number. ``make cluster-read-bad`` shows reads without the AHB-Lite outputs and a view read with a slack of ``nan`` failing.
+     - ``make cluster-read-bad``; run r21
 

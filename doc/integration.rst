@@ -56,7 +56,7 @@ Clocks and resets
 
 ``core_clk`` is the only functional clock port. The block divides it into ``half_clk`` and ``quarter_clk`` with clock gates that pass every second and every fourth ``core_clk`` pulse, so each divided clock rises with a ``core_clk`` edge and is high for one ``core_clk`` phase. ``div_sync``, timed as an input on ``core_clk``, aligns the divided edges with the cluster's dividers (interface specification, section "Clocks"). The cluster asserts it at the edge where its own divide-by-4 wraps, and from then on every fourth ``core_clk`` edge is a ``quarter_clk`` edge and every second one a ``half_clk`` edge, in the block and in the cluster alike. The cluster's constraints (section "Timing views") define the cluster's divided clocks in that phase.
 
-The cluster's clock reaches the block's registers through the block's own tree, from the ``core_clk`` pin (``scan_clk`` in shift mode). The timing views carry each register's own arrival inside their arcs (section "Timing views"), so the cluster's tree treats the block's clock pin as one sink, and balances it to the mean arrival of the block's registers that launch or capture a port. The table gives those means on the final layout, with the cluster's clock at the pin in a 50 ps edge, midway between the early and the late arrival under 5% on-chip variation, in ps (``make handoff``, ``clocks_*.csv`` in ``build/handoff/cluster``, run r21). The mean over all registers of each clock is given beside it.
+The cluster's clock reaches the block's registers through the block's own tree, from the ``core_clk`` pin (``scan_clk`` in shift mode), so the cluster's tree takes that pin as one sink with an insertion delay of its own. That insertion delay is 350 ps at SS and 205.5 ps at FF on ``core_clk``, and 350 and 205.2 ps on ``scan_clk``: the specification's insertion delay to which the block's tree was built, scaled to FF as the block's own tree scales. The cluster delivers the edge at the pin that much before its cores' ``core_clk`` flops, and the reads below place the pin and the flops so. A tree builder that takes a sink's insertion delay from the clock tree paths of a timing view must be given these figures instead, because those paths state the block's earliest and latest sinks (table below), not a point of balance. Because the views carry each register's own arrival (section "Timing views"), a cluster that balances the pin to another figure still gets the flat slack at propagated clocks, and only the skew between its flops and the block's registers moves. The table gives the mean arrival of the block's registers that launch or capture a port on the final layout, with the cluster's clock at the pin in a 50 ps edge, midway between the early and the late arrival under 5% on-chip variation, in ps (``make handoff``, ``clocks_*.csv`` in ``build/handoff/cluster``, run r21). The mean over all registers of each clock is given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,7 @@ The cluster's clock reaches the block's registers through the block's own tree, 
      - 342.1
      - 200.6
 
-All three functional clocks enter at one pin, so the cluster balances one latency. A cluster whose cores' ``core_clk`` flops sit 350 ps after the point that feeds the block's pin (the specification's insertion delay, to which the block's tree was built) finds the block's ``core_clk`` port registers 8.9 ps before its own flops at SS, and the ``half_clk`` and ``quarter_clk`` port registers 19.3 and 36.7 ps before the cores' divided flops at 420 ps. The reads below place the cluster's flops there, and the views' arcs then give the flat slack. The project's clock measurement of run r16, with the block's own driver at the pin, gives 352.0, 410.7 and 390.4 ps over the registers of each tree (design specification, section "Clock trees").
+All three functional clocks enter at one pin, so the cluster balances one insertion delay. With the pin at 350 ps before the cores' ``core_clk`` flops at SS, the block's ``core_clk`` port registers arrive 8.9 ps before those flops, and the ``half_clk`` and ``quarter_clk`` port registers 19.3 and 36.7 ps before the cores' divided flops at 420 ps. The project's clock measurement of run r16, with the block's own driver at the pin, gives 352.0, 410.7 and 390.4 ps over the registers of each tree (design specification, section "Clock trees").
 
 The views also state the spread of the block's tree as minimum and maximum clock tree paths, over the input slew at the clock pin from none to 319 ps. A timer uses these only at ideal clocks, which the views do not serve (section "Timing views").
 
@@ -127,11 +127,11 @@ The three resets are asynchronous at their pins, and each is released through a 
 Timing views
 ------------
 
-The cluster times the block at propagated clocks. Its clock propagates through its own tree to the block's clock pin, and each arc of a view carries the block's tree from that pin to the register, clock gate or macro pin that launches or captures the port, as the layout has it. An input's setup check is the latest data path from the pin to the register that captures it, plus that register's setup time, less the register's earliest clock arrival; its hold check is the earliest data path, less the hold time, against the latest clock arrival. An output's arcs run from the clock pin's edge through the launching register's clock arrival and its clock to output to the pin, a late arc and an early arc (the groups with an ``sdf_cond``). The views are extracted timing models of the placed and routed block, written from the final layout and its extracted parasitics with one corner loaded (``flow/views.tcl``), without the port drivers and loads of the block's constraints, since the cluster's own drive and load the pins.
+The cluster times the block at propagated clocks. Its clock propagates through its own tree to the block's clock pin, and each arc of a view carries the block's tree from that pin to the register, clock gate or macro pin that launches or captures the port, as the layout has it. An input's setup check is the latest data path from the pin to the register that captures it, plus that register's setup time, less the register's earliest clock arrival; its hold check is the earliest data path, less the hold time, against the latest clock arrival. An output's arcs run from the clock pin's edge through the launching register's clock arrival and its clock to output to the pin, as a late arc and an early arc (the one with an ``sdf_cond``), which a timer takes as parallel arcs: the larger for setup and the smaller for hold. A timer that reads one arc alone must take the late one for setup and the early one for hold, which differ by 31.3 ps on ``trace_valid`` at SS. The views are extracted timing models of the placed and routed block, written from the final layout and its extracted parasitics with one corner loaded (``flow/views.tcl``), without the port drivers and loads of the block's constraints, since the cluster's own drive and load the pins.
 
 Propagated clocks are the only convention under which the arcs can be exact. At an ideal clock a timer takes one clock tree path of the pin off every arc, the latest off those that launch and the earliest off the checks that capture (404 and 287 ps at SS), while the block's port registers arrive anywhere between those figures. Release 1.2's notes had the cluster read the views at ideal clocks, and the comparison with the flat read (run r20, below) found that read optimistic at every port, by up to 188.9 ps. A cluster that times at ideal clocks before its tree is built cannot use the views' arcs as they stand.
 
-On-chip variation is counted once. The views' setup and hold checks hold the block's own variation as sign-off applies it, 5% on every cell and wire and 10% on the register files, whose Liberty is typical only: late data against the early clock for setup, early data against the late clock for hold. No derate that the cluster put on a check could give that, because the two paths of one check take opposite factors. The views' delay arcs are nominal and take the cluster's variation like any cell's: the cluster's constraints set 5% on every cell and wire (``set_timing_derate -cell_delay`` and ``-net_delay``, early 0.95 and late 1.05), which scales the view's late and early output arcs and leaves its checks alone. A cluster with another variation gets its own on the block's outputs and the block's on its inputs. No port path of this block passes through a register file (the flat read with and without the register files' derate gives the same slack at every port, run r20), so their 10% does not reach the arcs.
+On-chip variation is counted once. The views' setup and hold checks hold the block's own variation as sign-off applies it, 5% on every cell and wire and 10% on the register files, whose Liberty is typical only: late data against the early clock for setup, early data against the late clock for hold. No derate that the cluster put on a check could give that, because the two paths of one check take opposite factors. The views' delay arcs are nominal and take the cluster's variation like any cell's: the cluster's constraints set 5% on every cell and wire (``set_timing_derate -cell_delay`` and ``-net_delay``, early 0.95 and late 1.05), which scales the view's late and early output arcs and leaves its checks alone. The views are therefore exact only where the cluster's variation is the block's, 5% on every cell and wire and alike on clock and data paths. With 8% on clock paths and 5% on data paths the view read was optimistic at every port, by up to 12.5 ps at SS and 7.3 ps at FF, because an output's arc holds the block's clock tree but takes the data paths' derate. With 8% everywhere the inputs were up to 38.2 ps optimistic at SS and 19.2 ps at FF (run r21). A cluster with another variation must read the block flat, or write the views again with its derates in the block's constraints (``constraints/boundary.sdc``) by ``make handoff``. No port's delay passes through a register file (the flat read with and without the register files' derate gives the same slack at every port, run r20), so their 10% does not reach the delay arcs. The register files' own setup and hold times carry no margin, in the block's sign-off as in the views: the hold of ``trace_ready`` into the read enable of a FIFO macro, 50 ps at FF, goes into the view as the macro's typical Liberty gives it.
 
 Each reset's check is written in a second model with the divided clocks taken out, so that each first synchronizer stage is clocked from the pin through its gate, and with the first stage's clock pin taken as ideal at no latency. The view's reset check is then the latest wire and cell delay to the first stage plus its setup time, which the cluster's bound of one ``core_clk`` period, ignoring clock latency, compares with what it is: the block's own bound.
 
@@ -149,7 +149,7 @@ Every port is related to ``core_clk`` in the functional views and to ``scan_clk`
 
 The files name the block's instance ``u_dte`` and take the divided clocks from ports ``half_clk`` and ``quarter_clk``, as the wrapper below has them. The script writes them for the cluster's own names with ``--instance``, ``--core-clock``, ``--half-clock``, ``--quarter-clock``, ``--scan-mode`` and ``--scan-enable``. It writes a multicycle path only where a router session on the final layout (``flow/port_clocks.tcl``) finds every register, clock gate and macro that launches or captures the port on the port's own divided clock, and it stops on any other port. The AHB-Lite inputs that the slave ignores reach no register and get no multicycle path.
 
-The views are read as the cluster would read them, and the block is read flat beside them. A wrapper (``flow/cluster_wrapper.py``) holds the block and one ``DFFHQNx1_ASAP7_75t_R`` at every port of each group, the resets included, on the cluster's clock of that group, and each launching flop has a data input of its own. ``make cluster-read`` times it with the cluster's constraints twice for each mode and corner, in a router session of its own each (``flow/cluster_read.tcl``): once with the timing view as the block, and once with the block's final netlist and its extracted parasitics under the instance, joined to the wrapper's nets by a parasitics file of the wrapper, which both reads take. That file has a resistor of 1 milliohm from each driver to each pin, or at every port a resistor of 100 ohm with 20 fF at the far pin. Each pair of reads runs twice, with no wire at the wrapper's ports and with a wire of 100 ohm and 20 fF at every port, so that the views' load and slew tables are read away from their first points. In both reads the block's clock propagates from its pin, which the cluster's clock reaches in a 50 ps edge, and the wrapper's flops are clocked as ideal pins at the latency of the cluster's tree: 350 ps on ``core_clk`` and ``scan_clk`` and 420 ps on the divided clocks at SS, the specification's insertion delays to which the block was balanced. At FF each figure scales as the block's own tree scales from SS to FF (its mean arrival at FF over that at SS, per clock), because the cores' trees are built from the kit's same buffers and wires: 205.5, 246.4 and 249.9 ps, and 205.2 ps on ``scan_clk``. For every timed port, ``flow/cluster_compare.py`` then takes the setup and hold slack of the worst path through it in each read, and fails where the view's slack is more than 2 ps above the flat slack (optimistic) or more than 15 ps below it (pessimistic), where one read times a port or a check that the other does not, and on a missing table, column or number. Each read also fails on a group outside its budget or without a timed port, and on a negative slack. ``make cluster-read-bad`` shows three failing cases: the functional read without the multicycle paths fails the trace and AHB-Lite budgets, a copy of the func SS view with the arcs of ``trace_valid`` 20 ps faster fails the comparison as 20.3 ps optimistic, and a view read without the row of one port fails it as a port timed in the flat read only.
+The views are read as the cluster would read them, and the block is read flat beside them. A wrapper (``flow/cluster_wrapper.py``) holds the block and one ``DFFHQNx1_ASAP7_75t_R`` at every port of each group, the resets included, on the cluster's clock of that group, and each launching flop has a data input of its own. ``make cluster-read`` times it with the cluster's constraints twice for each mode and corner, in a router session of its own each (``flow/cluster_read.tcl``): once with the timing view as the block, and once with the block's final netlist and its extracted parasitics under the instance, joined to the wrapper's nets by a parasitics file of the wrapper, which both reads take. That file has a resistor of 1 milliohm from each driver to each pin, or at every port a resistor of 100 ohm with 20 fF at the far pin. Each pair of reads runs twice, with no wire at the wrapper's ports and with a wire of 100 ohm and 20 fF at every port, so that the views' load and slew tables are read away from their first points. In both reads the block's clock propagates from its pin, which the cluster's clock reaches in a 50 ps edge, and the wrapper's flops are clocked as ideal pins at the latency of the cluster's tree: 350 ps on ``core_clk`` and ``scan_clk`` and 420 ps on the divided clocks at SS, the specification's insertion delays to which the block was balanced. At FF each figure scales as the block's own tree scales from SS to FF (its mean arrival at FF over that at SS, per clock), because the cores' trees are built from the kit's same buffers and wires: 205.5, 246.4 and 249.9 ps, and 205.2 ps on ``scan_clk``. For every timed port, ``flow/cluster_compare.py`` then takes the setup and hold slack of the worst path through it in each read, and fails where the view's slack is more than 2 ps above the flat slack (optimistic) or more than 15 ps below it (pessimistic), where a read lacks a port or check that the wrapper expects or times one that it does not, and on a missing table, a row of the wrong width, read, mode or corner, a repeated port, or a slack that is no finite number. Each read also fails on a group outside its budget or without a timed port, and on a negative slack. The wrapper lists the setup and hold checks that each port must have in both reads. ``make cluster-read-bad`` shows the failing cases: the functional read without the multicycle paths fails the trace and AHB-Lite budgets, a copy of the func SS view with the arcs of ``trace_valid`` 20 ps faster fails the comparison as 20.3 ps optimistic, and a view read without the row of one port, reads without the AHB-Lite outputs and a view read with a slack that is no number fail it too.
 
 The functional reads of run r21 with no wire at the ports, in ps, worst slack of each group, flat read against view read:
 
@@ -207,7 +207,7 @@ The functional reads of run r21 with no wire at the ports, in ps, worst slack of
      - 1,017.3 / 1,017.2
      - no hold check
 
-At every port of both modes, at SS and FF, setup and hold, the view's slack lies between 0.73 ps below and 0.63 ps above the flat slack with no wire at the ports (2,291 checks in each mode and corner; half of them within 0.30 ps at SS and 0.15 ps at FF in functional mode, 0.41 and 0.21 ps in shift mode), and between 1.04 ps below and 0.36 ps above it with the wire. Both reads time the same ports: every port but the clock pins, ``scan_mode``, ``scan_en`` and the nine AHB-Lite inputs that reach no register. What is left comes from the tables: each arc is read between the slew and load points at which it was written, and its values are rounded to 0.01 ps. The least slack of a read is the hold at the cluster's flops that capture the AHB-Lite outputs at FF, 13.6 ps, and at the scan outputs in shift mode at FF, 14.0 ps: these flops sit at the scaled reference latency (249.9 and 205.2 ps), while the block's port registers of those clocks arrive at 228.1 and 208.0 ps on average. A cluster whose tree clocks these flops later than the reference must repair their hold. In shift mode every group keeps more than 6,100 ps of margin on the tester's budget.
+At every port of both modes, at SS and FF, setup and hold, the view's slack lies between 0.73 ps below and 0.63 ps above the flat slack with no wire at the ports (2,291 checks in each mode and corner; half of them within 0.30 ps at SS and 0.15 ps at FF in functional mode, 0.41 and 0.21 ps in shift mode), and between 1.04 ps below and 0.36 ps above it with the wire. Both reads time the same ports: every port but the clock pins, ``scan_mode``, ``scan_en`` and the nine AHB-Lite inputs that reach no register. What is left comes from the tables: each arc is read between the slew and load points at which it was written, and its values are rounded to 0.01 ps. The least slack of a read is the hold at the cluster's flops that capture the AHB-Lite outputs at FF, 13.6 ps, where those flops sit at the scaled latency of 249.9 ps and the block's ``quarter_clk`` port registers arrive at 228.1 ps on average. The scan outputs keep 14.0 ps of hold in shift mode at FF. A cluster whose tree clocks these flops later than the reads do must repair their hold. In shift mode every group keeps more than 6,100 ps of margin on the tester's budget.
 
 Run r20 read the views of release 1.2, rebuilt from that release's scripts on this same layout, as release 1.2's notes had the cluster read them: at ideal clocks, with release 1.2's cluster constraints. Against the flat read above, that read was optimistic at every timed port, most of all on the inputs and on the hold of the outputs:
 
@@ -308,4 +308,4 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,063 t
 What is not covered
 -------------------
 
-The flat read is the block inside a wrapper, not inside the cluster: one kit flop at each port with no wire between, the cluster's tree as ideal latencies at its flops, and a 50 ps edge at the block's clock pin. The views were compared with it at that edge and at an ideal edge, and agreed within 1 ps at both (run r21); their tables reach from no slew to 319 ps at the clock pin, but other edges were not tried. With 80 fF at the far end of every port's wire, where the kit flop's edge at an input passes the 320 ps that the views allow, the view read of three valid inputs was up to 6.8 ps optimistic in hold (run r21); a cluster must keep its edges at the block's pins within the views' limits. The router's timer lengthens a gate whose inputs carry one signal, as when two of the block's pins are driven from one net; a view's pins are independent, so a cluster that drives two ports from one signal must read the block flat to see that (the wrapper's launching flops once shared one data input, and the flat read then gave the AHB-Lite inputs up to 43 ps less slack, run r20). The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate. Sign-off's figures of run r16 come from its placement, routing, timing, power and IR checks on the final layout. The release runs r17 to r19 signed release 1.2's layout off; the release run of release 1.3 is recorded in the README.
+The flat read is the block inside a wrapper, not inside the cluster: one kit flop at each port with no wire between, the cluster's tree as ideal latencies at its flops, and a 50 ps edge at the block's clock pin. The views were compared with it at that edge, at an ideal edge and at a 150 ps edge, and agreed within 1.1 ps at each (run r21); their tables reach from no slew to 319 ps at the clock pin. With 80 fF at the far end of every port's wire, where the kit flop's edge at an input passes the 320 ps that the views allow, the view read of three valid inputs was up to 6.8 ps optimistic in hold (run r21); a cluster must keep its edges at the block's pins within the views' limits. The router's timer lengthens a gate whose inputs carry one signal, as when two of the block's pins are driven from one net; a view's pins are independent, so a cluster that drives two ports from one signal must read the block flat to see that (the wrapper's launching flops once shared one data input, and the flat read then gave the AHB-Lite inputs up to 43 ps less slack, run r20). The register files are black boxes in the GDS, with typical-only timing and the kit's stated power, so every figure that rests on them is an estimate. Sign-off's figures of run r16 come from its placement, routing, timing, power and IR checks on the final layout. The release runs r17 to r19 signed release 1.2's layout off; the release run of release 1.3 is recorded in the README.

@@ -1,7 +1,7 @@
 r21: the timing views of release 1.3 against the flat read
 ==========================================================
 
-This run writes the views of release 1.3 from the final layout of release 1.2 (``final.def`` MD5 8528c48343a524c357858a4cf380f449, ``final.v`` MD5 35514a501efa076d5d1f71ae2b827acf) and reads each of them beside the flat read of the block, for both modes at SS and FF, with ``make handoff handoff-check-bad`` at commit a0aae38. No layout step ran again. The comparison reports are in ``runs/r21_compare.txt``.
+This run writes the views of release 1.3 from the final layout of release 1.2 (``final.def`` MD5 8528c48343a524c357858a4cf380f449, ``final.v`` MD5 35514a501efa076d5d1f71ae2b827acf) and reads each of them beside the flat read of the block, for both modes at SS and FF, with ``make handoff handoff-check-bad`` at commit 3a1bac3. No layout step ran again. The comparison reports are in ``runs/r21_compare.txt``.
 
 Steps to the views
 ------------------
@@ -32,6 +32,12 @@ Each step was judged by reading every view and the flat read through the same wr
    * - both reads with a 50 ps edge at the clock pins
      - every port -0.7 to +0.6
      - the tables hold at the edge of the cluster's tree
+   * - both reads at an ideal edge and at a 150 ps edge at the clock pins (``make cluster-read CLUSTER_DIR=build/handoff/cluster_edge_0 CLUSTER_CLOCK_SLEW=0``, and 150), with and without the wire below
+     - every port -1.1 to +0.6 at both edges, both modes, SS and FF
+     - the clock tables hold over the cluster's likely edges
+   * - copies of the cluster's constraints with 8% on clock paths and 5% on data paths, and with 8% everywhere, both reads, func, no wire
+     - 8% and 5%: -0.3 to +12.5 at SS and -0.2 to +7.3 at FF, optimistic at every port; 8% everywhere: -0.7 to +38.2 at SS and -0.7 to +19.2 at FF, on the inputs
+     - the views are exact only at the block's own variation, alike on clock and data (review finding V4)
    * - both reads with a wire of 100 ohm and 5, 20 or 80 fF at the far end of every input's or every output's wire, in both reads' parasitics
      - 5 and 20 fF: every port -1.0 to +0.6 (FF alike); 80 fF at the outputs: -2.5 to +1.6; 80 fF at the inputs: -3.5 to +6.8, at the hold of ``ret0_valid``, ``ret3_valid`` and ``ret5_valid``
      - the load and slew tables hold while the edges stay within the views' limits; at 80 fF the kit flop's edge at an input is about 870 ps against the views' 320 ps limit. A first try put the load on with ``set_load``, which replaces a net's extracted parasitics in the flat read and showed errors of up to 37 ps that were the experiment's own
@@ -119,7 +125,7 @@ Result
 
 The residue comes from the tables: each arc is read between the slew and load points at which it was written, and its values are rounded to 0.01 ps. The budgets hold in every read: the least margin in functional mode is 217.3 ps beyond the retirement inputs' 600 ps at SS (217.5 ps flat), and in shift mode 6,220 ps beyond the tester's 2,500 ps at the AHB-Lite inputs. The least hold slack of a read, 13.6 ps at the cluster's flops that capture the AHB-Lite outputs at func FF, is the cluster's: it follows from the reference latency of those flops (249.9 ps) against the block's ``quarter_clk`` port registers (228.1 ps on average).
 
-``make cluster-read-bad`` passes: without the multicycle paths the trace and AHB-Lite groups miss their budgets (``trace_valid`` leaves 826.0 ps of its 1,000, and ``ahb_haddr[8]`` 32.5 ps of 1,800 with -41.3 ps of setup slack); a copy of the func SS view with the arcs of ``trace_valid`` 20 ps faster fails the comparison as 20.3 ps optimistic in setup and 19.0 ps pessimistic in hold; and a view read that lacks the row of ``ret3_data[7]`` fails it as a port timed in the flat read only. ``flow/check_views.py`` passes the new views: 1,160 signal pins, every fast view's delays below the slow view's.
+``make cluster-read-bad`` passes: without the multicycle paths the trace and AHB-Lite groups miss their budgets (``trace_valid`` leaves 826.0 ps of its 1,000, and ``ahb_haddr[8]`` 32.5 ps of 1,800 with -41.3 ps of setup slack); a copy of the func SS view with the arcs of ``trace_valid`` 20 ps faster fails the comparison as 20.3 ps optimistic in setup and 19.0 ps pessimistic in hold; a view read that lacks the row of ``ret3_data[7]`` fails it as a port missing from the view read; reads that both lack the AHB-Lite outputs fail it as ports missing from both; and a view read with a setup slack of ``nan`` at ``trace_valid`` fails it as a slack that is no finite number. The comparison takes the ports and checks to expect from the wrapper (review finding V5). ``flow/check_views.py`` passes the new views: 1,160 signal pins, every fast view's delays below the slow view's.
 
 Latencies that the cluster balances to
 --------------------------------------

@@ -201,7 +201,7 @@ Each row is one build of the whole design at full size. Slack is the worst at th
      - 70,898
      - 11,432
    * - r21
-     - a0aae38
+     - 3a1bac3
      - release 1.3's views and both cluster reads on the layout of r16; every port within 1.04 ps of the flat read; no build
      - n/a
      - n/a
