@@ -119,7 +119,7 @@ Every valid access that a lane accepts is given an access number. It counts from
 Tracing an access
 -----------------
 
-An accepted access is traced when all of these hold: ``TRACE_ENABLE`` and the core's bit in ``CORE_ENABLE`` are set, the type is enabled by ``TRACE_LOADS`` or ``TRACE_STORES``, and the address passes the range filters. When neither range is enabled, every address passes. Otherwise an address passes when it lies within an enabled range, ``BASE`` <= address <= ``LIMIT``, unsigned and inclusive. An accepted access that is not traced while the lane's tracing is enabled is filtered and counted in the filter count. While the lane's tracing is disabled, accesses are neither traced nor counted. When tracing is disabled, the lane still sends its pending counts, then closes its open word; a restart that was waiting is cancelled.
+An accepted access is traced when all of these hold: ``TRACE_ENABLE`` and the core's bit in ``CORE_ENABLE`` are set, the type is enabled by ``TRACE_LOADS`` or ``TRACE_STORES``, and the address passes the range filters. An address lies within a range when ``BASE`` <= address <= ``LIMIT``, unsigned and inclusive; a range whose ``BASE`` is above its ``LIMIT`` holds no address. In revision 1 every enabled range is an include range: when neither range is enabled, every address passes, and otherwise an address passes when it lies within an enabled range. Revision 2 adds exclude ranges (section Revision 2): an enabled range is an include range while its exclude bit in ``FILTER`` is clear and an exclude range while it is set. An address passes when it lies within no enabled exclude range, and either no include range is enabled or it lies within an enabled include range. With both exclude bits clear this is revision 1's rule. An accepted access that is not traced while the lane's tracing is enabled is filtered and counted in the filter count. While the lane's tracing is disabled, accesses are neither traced nor counted. When tracing is disabled, the lane still sends its pending counts, then closes its open word; a restart that was waiting is cancelled.
 
 The value of a traced access is its data masked to its size, with the bits above the size set to zero.
 
@@ -301,8 +301,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0xC0B10001
-     - identification
+     - 0xC0B10001 in revision 1, 0xC0B10002 in revision 2
+     - identification and revision
    * - 0x004
      - ``CONTROL``
      - RW
@@ -312,7 +312,7 @@ Register map
      - ``FILTER``
      - RW
      - 0x30
-     - bit 0 ``RANGE0_ENABLE``; bit 1 ``RANGE1_ENABLE``; bit 4 ``TRACE_LOADS``; bit 5 ``TRACE_STORES``
+     - bit 0 ``RANGE0_ENABLE``; bit 1 ``RANGE1_ENABLE``; bit 2 ``RANGE0_EXCLUDE`` and bit 3 ``RANGE1_EXCLUDE`` in revision 2 (in revision 1 they read as zero and ignore writes); bit 4 ``TRACE_LOADS``; bit 5 ``TRACE_STORES``
    * - 0x010
      - ``RANGE0_BASE``
      - RW
@@ -367,6 +367,44 @@ Register map
 The timestamp counts ``quarter_clk`` cycles from zero after ``dbg_rst_n`` ends, by one at every edge without a timestamp write, with the carry from the low half into the high half. A write to either half replaces that half at the edge that ends the data phase, and that edge's increment is lost; there is no carry into the other half in that cycle. A 64-bit value is read as high, low, high, repeating when the two high halves differ.
 
 The counters count on ``core_clk``, are cleared by ``core_rst_n`` and wrap at 2\ :sup:`32`. A counter read returns the count of the ``core_clk`` cycle two cycles before the ``quarter_clk`` edge that ends its wait state, which is six ``core_clk`` cycles before the edge that ends its data phase.
+
+Revision 2
+~~~~~~~~~~
+
+Releases 1.0 to 1.3 are revision 1 of the block; release 1.4 is revision 2, whose ``ID`` reads 0xC0B10002. Revision 2 differs from revision 1 in two ``FILTER`` bits and in ``ID`` alone: ports, pin placement, clocks, register offsets and the trace format are those of revision 1, and with ``FILTER`` bits 3:2 clear every behaviour is that of revision 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FILTER`` bit
+     - field
+     - access, reset
+     - meaning
+   * - 2
+     - ``RANGE0_EXCLUDE``
+     - RW, 0
+     - range 0, while enabled, is an exclude range; clear, it is an include range
+   * - 3
+     - ``RANGE1_EXCLUDE``
+     - RW, 0
+     - range 1, while enabled, is an exclude range; clear, it is an include range
+
+``FILTER`` still resets to 0x30, and bits 31:6 still read as zero. The pass rule, for an address *a* and with *in(r)* meaning ``RANGEr_BASE`` <= *a* <= ``RANGEr_LIMIT``, unsigned:
+
+* include(r) = ``RANGEr_ENABLE`` and not ``RANGEr_EXCLUDE``; exclude(r) = ``RANGEr_ENABLE`` and ``RANGEr_EXCLUDE``;
+* *a* passes when, for both r, not (exclude(r) and *in(r)*), and either neither include(0) nor include(1) holds or (include(r) and *in(r)*) holds for some r.
+
+An exclude bit of a disabled range has no effect. With both ranges exclude ranges, an address passes when it lies within neither. Where an include range and an exclude range overlap, the addresses in both are excluded. A range whose ``BASE`` is above its ``LIMIT`` holds no address: enabled as an include range it passes no address unless the other range is an include range that holds it; enabled as an exclude range it excludes nothing. Every accepted access is judged by the pass rule once, by the ``FILTER`` value that the next paragraph gives it; an access that fails it (or its type filter) while the lane's tracing is enabled is filtered and counted in the filter count, as in revision 1.
+
+When a write to ``FILTER`` takes effect. Every field of ``FILTER`` changes at the ``quarter_clk`` edge that ends the write's data phase. An access sampled at a retirement port at that edge or later is judged by the new value of every field of the write; an access sampled before that edge is judged by the old value of every field. No access is judged by a mix of an old and a new field of one write, so a write that turns an include range into an exclude range (or back) never makes an access pass or fail by both settings or by neither. This holds on every lane alike, and is tighter than the two-cycle bound that the section Tracing an access gives for every register: ``RANGEr_BASE`` and ``RANGEr_LIMIT`` are separate registers, written by separate transfers, and an access between such writes is judged by the base of one setting and the limit of the other.
+
+Accesses in flight. An access is judged once, in the ``core_clk`` cycle after it is sampled, and the judgement travels with it: an access already waiting in a lane's skid buffer, or already counted in a pending filter count, is not judged again by a later ``FILTER`` write, during a stall as at any other time. A write while the skid is full therefore changes only the accesses sampled from its edge on: those that pass are traced (and dropped while the skid stays full), those that fail are filtered.
+
+``dbg_rst_n``. The debug reset returns ``FILTER`` to 0x30 with the other registers at the ``quarter_clk`` edge at which the reset reaches the slave, so both exclude bits clear with the range enables, and ``TRACE_ENABLE`` clears, which disables tracing on every lane. Accesses sampled from that edge on see the reset values: once software enables tracing again, every address passes the range filters until it writes ``FILTER``. The lanes are not reset: they keep their tables, and the accesses they hold keep their judgements.
+
+Crossing. ``RANGE0_EXCLUDE`` and ``RANGE1_EXCLUDE`` are registers of the slave on ``quarter_clk``, like every other field, and the lanes read them on ``core_clk``. ``quarter_clk`` is divided from ``core_clk``, and every ``quarter_clk`` edge is a ``core_clk`` edge, so this is a timed path of one ``core_clk`` cycle, as for the range enables, with no synchronizer.
+
+Scan. The two new registers are scan registers in one of the 16 chains, on the ``quarter_clk`` branch of the clock tree like the other fields of ``FILTER``; the chain they join is two registers longer. The chains' lengths are listed with the hand-off.
 
 Scan
 ----
