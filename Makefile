@@ -55,6 +55,36 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) drc-unsampled drc-unsampled-bad || status=1; \
 	exit $$status
 
+# Revision 2 is a patch on a copy of the sources under build/, so that the
+# sources of revision 1 keep building release 1.3. The copy is refreshed by
+# content, so that what follows it is redone only when the patch changes.
+ECO := range_exclude
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED := Makefile tools rtl tb model tests constraints design.json
+ECO_BENCH_RUNS = $(BENCH_RUNS) range_exclude
+
+.PHONY: eco-source eco-bench eco-model-test
+eco-source:
+	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_DIR)/src.new/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_DIR)/src.new < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	@find $(ECO_DIR)/src.new -name '*.orig' -delete
+	@rsync -rc --delete --exclude /build $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	@rm -rf $(ECO_DIR)/src.new
+	@python3 eco/relocate_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $(ECO_DIR)/design.json.new
+	@if cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; then rm $(ECO_DIR)/design.json.new; \
+	  else mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; fi
+	@echo "revision 2 sources in $(ECO_SRC), patched by $(ECO_PATCHES)"
+
+eco-bench: eco-source
+	$(MAKE) -C $(ECO_SRC) bench BENCH_RUNS="$(ECO_BENCH_RUNS)" THREADS=$(THREADS)
+
+eco-model-test: eco-source
+	cd $(ECO_SRC) && python3 -m pytest -q tests/model
+
 # hand-off to the cluster: GDS, abstract, netlist, SPEF, constraints and timing
 # views of both modes, the cluster's constraints for the block's ports, and the
 # pin placement, checked against the final layout and read through a wrapper
