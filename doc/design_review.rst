@@ -1,7 +1,7 @@
 Cobh-DTE design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T13, and those found by the layout runs P1 and P2. The clock and scan plan of release 1.2 (plan, section Clock trees) was reviewed before its layout runs in the same way, by an engineer who had no part in it, working cases through the requirements and the plan; its findings are C1 to C11. The views of release 1.2 were then compared port by port with a flat read of the block (run r20), which gave V1 to V3, and reading the block with other derates and altered tables gave V4 and V5. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
+The plan was reviewed before design work by working concrete cases through it, in three passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of the restart, bypass, clock gate and packer decisions gave cases S1 to S4. Cases found later by the protocol models, the bench and the mutant checks are T1 to T13, and those found by the layout runs P1 and P2. The clock and scan plan of release 1.2 (plan, section Clock trees) was reviewed before its layout runs in the same way, by an engineer who had no part in it, working cases through the requirements and the plan; its findings are C1 to C11. The views of release 1.2 were then compared port by port with a flat read of the block (run r20), which gave V1 to V3, and reading the block with other derates and altered tables gave V4 and V5. Revision 2 (exclude ranges, release 1.4) was reviewed before the ECO's scripts were written, independently of the change, by working the cases of its specification through the interface, the RTL patch and release 1.3's routed netlist; its findings are E1 to E4. The other cases worked there showed no fault: the range ends (BASE-1, BASE, LIMIT, LIMIT+1, 0, 0xFFFFFFFF), BASE above LIMIT as an include and as an exclude range, overlapping include and exclude ranges, both ranges exclude, the exclude bit of a disabled range, a FILTER write between two accesses of one lane and during a stall with a full skid, the debug reset in mid-traffic, the crossing from ``quarter_clk`` to the lanes, and the scan and clock leaf of the new registers. Each row below gives the failing case, its severity, the fix now in the design specification or the reason for none, and the run that covers it. "Planned" marks a test or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -247,4 +247,23 @@ The plan was reviewed before design work by working concrete cases through it, i
      - medium
      - The wrapper writes the checks that each port must have, and the comparison fails on a port or check missing from either read, a repeated port, a row of the wrong width, read, mode or corner, and a slack that is no finite number. ``make cluster-read-bad`` shows reads without the AHB-Lite outputs and a view read with a slack of ``nan`` failing.
      - ``make cluster-read-bad``; run r21
-
+   * - E1
+     - The bench and the reference model were still those of revision 1: on the patched RTL the ``ahb`` run failed on ``ID`` (0xC0B10002 read, 0xC0B10001 expected) and on ``FILTER`` read back as 0x3F, and no run wrote ``FILTER`` bits 2 and 3, so no test or mutant of the new pass rule could fail.
+     - medium
+     - The patch of revision 2 carries the bench and the model: the expected ``ID`` and ``FILTER`` bits follow revision 2, the bench's and the model's pass rule take the exclude bits, and the run ``range_exclude`` drives the cases of the interface's section Revision 2 on every lane.
+     - ``make eco-bench``, ``make eco-model-test``; sign-off's function checks of the revision 2 configuration
+   * - E2
+     - In release 1.3's netlist the range enables are folded into the lanes' comparator ends and into terms shared by all lanes, and the same enable nets feed the ``FILTER`` read data and the enables' own hold logic. Putting the include terms on those nets would make a written ``RANGE0_ENABLE`` clear itself at the next ``quarter_clk`` edge (``FILTER`` 0x35 read back as 0x34), and the exclude terms need each range's hit without its enable, which no single net carries in every lane.
+     - medium
+     - The enable nets keep every load. The include and exclude terms are new nets formed once in the slave, and each lane's selected term is built anew from that lane's own comparator ends, found by simulation with the range enable as the care set, and drives the net that the old term drove. The edited netlist is simulated against the resynthesized revision 2 at every register, clock gate, macro input and output before the layout stages run, and the sign-off command's equivalence checks prove it.
+     - ``flow/eco_logic.py`` in ``make eco``; sign-off's equiv and rtl checks of the revision 2 configuration
+   * - E3
+     - The new term adds a gate stage after the comparators on the block's tightest paths: ``RANGEr_BASE`` to the lanes' filter stage had 38.7 ps of setup at SS (lane 2), against about 45 to 60 ps for two more stages of the comparator's cells.
+     - medium
+     - The lane gates are SLVT cells of double drive placed where the removed gate stood, and the ECO's setup repair swaps threshold flavors in place (no cell moves or changes footprint) to a 25 ps aim. On the extracted ECO the least ``core_clk`` setup slack at SS went from 1.8 ps before the repair to 26.9 ps after it.
+     - run r23; sign-off's slack check of the revision 2 configuration
+   * - E4
+     - The interface put the debug reset's effect on ``FILTER`` at "the edge at which the reset reaches the slave", which no pin event fixes; the registers clear at the third ``quarter_clk`` edge at which ``dbg_rst_n`` is sampled low, so a bench that counted from the first would expect eight fewer filtered accesses.
+     - low
+     - The interface names the third ``quarter_clk`` edge at which ``dbg_rst_n`` is sampled low.
+     - ``range_exclude`` run (debug reset case)

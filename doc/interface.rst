@@ -400,7 +400,7 @@ When a write to ``FILTER`` takes effect. Every field of ``FILTER`` changes at th
 
 Accesses in flight. An access is judged once, in the ``core_clk`` cycle after it is sampled, and the judgement travels with it: an access already waiting in a lane's skid buffer, or already counted in a pending filter count, is not judged again by a later ``FILTER`` write, during a stall as at any other time. A write while the skid is full therefore changes only the accesses sampled from its edge on: those that pass are traced (and dropped while the skid stays full), those that fail are filtered.
 
-``dbg_rst_n``. The debug reset returns ``FILTER`` to 0x30 with the other registers at the ``quarter_clk`` edge at which the reset reaches the slave, so both exclude bits clear with the range enables, and ``TRACE_ENABLE`` clears, which disables tracing on every lane. Accesses sampled from that edge on see the reset values: once software enables tracing again, every address passes the range filters until it writes ``FILTER``. The lanes are not reset: they keep their tables, and the accesses they hold keep their judgements.
+``dbg_rst_n``. The debug reset returns ``FILTER`` to 0x30 with the other registers at the third ``quarter_clk`` edge at which ``dbg_rst_n`` is sampled low (two edges through the synchronizer, then the synchronous reset), so both exclude bits clear with the range enables, and ``TRACE_ENABLE`` clears, which disables tracing on every lane. Accesses sampled from that edge on see the reset values: once software enables tracing again, every address passes the range filters until it writes ``FILTER``. The lanes are not reset: they keep their tables, and the accesses they hold keep their judgements.
 
 Crossing. ``RANGE0_EXCLUDE`` and ``RANGE1_EXCLUDE`` are registers of the slave on ``quarter_clk``, like every other field, and the lanes read them on ``core_clk``. ``quarter_clk`` is divided from ``core_clk``, and every ``quarter_clk`` edge is a ``core_clk`` edge, so this is a timed path of one ``core_clk`` cycle, as for the range enables, with no synchronizer.
 
