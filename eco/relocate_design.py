@@ -21,7 +21,6 @@ design["files"] = [moved(path) for path in design["files"]]
 design["inc"] = [moved(path) for path in design["inc"]]
 for key in ("files", "inc", "data"):
     design["bench"][key] = [moved(path) for path in design["bench"][key]]
-design["spec"] = moved(design["spec"])
 design["model"] = moved(design["model"])
 if design.get("flow") and design["flow"].get("sdc"):
     design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
