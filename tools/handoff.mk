@@ -3,11 +3,14 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
-VIEW_INPUTS = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/views.tcl flow/corners.tcl $(LAYOUT_SDC_INPUTS) constraints/shift.sdc
+VIEW_INPUTS = $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef flow/views.tcl flow/corners.tcl $(LAYOUT_SDC_INPUTS) constraints/shift.sdc
+
+# the layout of the revision that the hand-off carries
+HANDOFF_ENV = $(LAYOUT_ENV) LAYOUT_DIR=$(HANDOFF_LAYOUT)
 
 # view kind, mode, corner
 view_run = @mkdir -p $(HANDOFF_DIR)/logs; \
-    $(LAYOUT_ENV) SDC_FILES=constraints/$(2).sdc VIEW=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_DIR=$(HANDOFF_DIR) \
+    $(HANDOFF_ENV) SDC_FILES=constraints/$(2).sdc VIEW=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_DIR=$(HANDOFF_DIR) \
     laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/views.tcl > $(HANDOFF_DIR)/logs/$(1)_$(2)_$(3).log 2>&1 \
     || { tail -n 20 $(HANDOFF_DIR)/logs/$(1)_$(2)_$(3).log; exit 1; }
 
@@ -29,7 +32,7 @@ CLUSTER_DIR ?= $(HANDOFF_DIR)/cluster
 CLUSTER_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 $(CLUSTER_DIR)/ports_%.csv $(CLUSTER_DIR)/clocks_%.csv: $(VIEW_INPUTS) flow/port_clocks.tcl flow/settings/cluster.tcl
 	@mkdir -p $(CLUSTER_DIR)
-	@$(LAYOUT_ENV) SDC_FILES=constraints/$(word 1,$(subst _, ,$*)).sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+	@$(HANDOFF_ENV) SDC_FILES=constraints/$(word 1,$(subst _, ,$*)).sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) \
 	    VIEW_CORNER=$(word 2,$(subst _, ,$*)) CLUSTER_DIR=$(CLUSTER_DIR) \
 	    laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/port_clocks.tcl > $(CLUSTER_DIR)/port_clocks_$*.log 2>&1 \
 	    || { tail -n 20 $(CLUSTER_DIR)/port_clocks_$*.log; rm -f $(CLUSTER_DIR)/ports_$*.csv $(CLUSTER_DIR)/clocks_$*.csv; exit 1; }
@@ -39,7 +42,7 @@ $(CLUSTER_DIR)/ports_%.csv $(CLUSTER_DIR)/clocks_%.csv: $(VIEW_INPUTS) flow/port
 # constraints, the stem of its report, table and log, and the wrapper's wires.
 # A read fails on a group outside its budget or without a timed port, and on a
 # negative slack.
-cluster_read = $(LAYOUT_ENV) CLUSTER_READ=$(1) CLUSTER_MODE=$(2) CLUSTER_CORNER=$(3) CLUSTER_DIR=$(CLUSTER_DIR) \
+cluster_read = $(HANDOFF_ENV) CLUSTER_READ=$(1) CLUSTER_MODE=$(2) CLUSTER_CORNER=$(3) CLUSTER_DIR=$(CLUSTER_DIR) \
     CLUSTER_VIEW=$(4) CLUSTER_SDC=$(5) CLUSTER_REPORT=$(6).txt CLUSTER_TABLE=$(6).csv CLUSTER_WIRES=$(7) \
     laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/cluster_read.tcl > $(6).log 2>&1
 
@@ -62,7 +65,7 @@ $(call wiring_dir,$(2))/view_$(1)_%.csv: $(HANDOFF_DIR)/$(TOP)_$(1)_%.lib $(CLUS
 	@mkdir -p $(call wiring_dir,$(2))
 	@$$(call cluster_read,view,$(1),$$*,$$<,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$(call wiring_dir,$(2))/view_$(1)_$$*,$(call wiring_spef,$(1),$(2))) \
 	    || { cat $(call wiring_dir,$(2))/view_$(1)_$$*.txt 2>/dev/null || tail -n 20 $(call wiring_dir,$(2))/view_$(1)_$$*.log; rm -f $$@; exit 1; }
-$(call wiring_dir,$(2))/flat_$(1)_%.csv: $(LAYOUT_DIR)/final.odb $(CLUSTER_READ_INPUTS) $(CLUSTER_DIR)/$(TOP)_cluster_$(1).v \
+$(call wiring_dir,$(2))/flat_$(1)_%.csv: $(HANDOFF_LAYOUT)/final.odb $(CLUSTER_READ_INPUTS) $(CLUSTER_DIR)/$(TOP)_cluster_$(1).v \
         $(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc $(CLUSTER_DIR)/clocks_$(1)_SS.csv $(CLUSTER_DIR)/clocks_$(1)_%.csv
 	@mkdir -p $(call wiring_dir,$(2))
 	@$$(call cluster_read,flat,$(1),$$*,none,$(HANDOFF_DIR)/$(TOP)_$(1)_cluster.sdc,$(call wiring_dir,$(2))/flat_$(1)_$$*,$(call wiring_spef,$(1),$(2))) \

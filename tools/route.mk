@@ -45,8 +45,8 @@ finish: $(LAYOUT_DIR)/final.odb
 $(eval $(call route_stage,11_route,route,flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/10_global_route.odb))
 
 # hold repair on the extracted routed layout, each mode in a stage of its own
-.PHONY: eco
-eco: $(LAYOUT_DIR)/13_eco_shift.odb
+.PHONY: routed-hold
+routed-hold: $(LAYOUT_DIR)/13_eco_shift.odb
 $(eval $(call route_stage,12_eco_func,eco,flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/11_route.odb,,ECO_MODE=func ECO_STAGE=12_eco_func ECO_FROM=11_route))
 $(eval $(call route_stage,13_eco_shift,eco,flow/settings/cts.tcl flow/settings/route.tcl $(SHIFT_SDC_INPUTS) $(LAYOUT_DIR)/12_eco_func.odb,constraints/shift.sdc,ECO_MODE=shift ECO_STAGE=13_eco_shift ECO_FROM=12_eco_func))
 $(eval $(call route_stage,final,finish,flow/settings/cts.tcl $(LAYOUT_SDC_INPUTS) $(LAYOUT_DIR)/13_eco_shift.odb))

@@ -1,0 +1,65 @@
+# Revision 2 on release 1.3's routed database. Synthesis of the patched RTL
+# serves the equivalence proofs and the logic change; the layout stages start
+# from release 1.3's final database and touch only what the change needs.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell cat rtl/files.f))
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ECO_LAYOUT) TOP=$(TOP) NETLIST=$(ECO_NETLIST) \
+    SDC_FILES="$(LAYOUT_SDC)" ABSTRACT_DIR=$(ABSTRACT_DIR) CTS_ARGS="$(CTS_ARGS)" EXTRACT_ARGS="$(EXTRACT_ARGS)"
+
+.PHONY: eco eco-synth eco-layout
+eco: eco-layout
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" gatesyn tools/synth.tcl \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001|^scan flops' $(ECO_SYNTH_DIR)/synth.log
+
+# the logic change, checked by simulation against the resynthesized netlist
+$(ECO_LAYOUT)/edits.txt $(ECO_LAYOUT)/scan_chains_tree.txt $(ECO_LAYOUT)/logic_change.csv: flow/eco_logic.py flow/eco_netlist.py \
+        $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains_tree.txt $(ECO_NETLIST)
+	@mkdir -p $(ECO_LAYOUT)/logs
+	python3 flow/eco_logic.py --platform $(PLATFORM_DIR) --netlist $(LAYOUT_DIR)/final.v --golden $(ECO_NETLIST) \
+	    --chains $(LAYOUT_DIR)/scan_chains_tree.txt --edits $(ECO_LAYOUT)/edits.txt \
+	    --chains-out $(ECO_LAYOUT)/scan_chains_tree.txt --record $(ECO_LAYOUT)/logic_change.csv \
+	    --differences $(ECO_LAYOUT)/logic_differences.txt > $(ECO_LAYOUT)/logs/logic.log 2>&1 \
+	    || { tail -n 30 $(ECO_LAYOUT)/logs/logic.log; rm -f $(ECO_LAYOUT)/edits.txt; exit 1; }
+	cat $(ECO_LAYOUT)/logs/logic.log
+
+# A stage runs again only when the content of its inputs or settings changes.
+define eco_stage
+$(ECO_LAYOUT)/$(1).sum: $(ROUTE_COMMON) flow/eco_place.tcl flow/$(2).tcl $(3) layout-always
+	@mkdir -p $(ECO_LAYOUT)/logs
+	@{ sha256sum $(ROUTE_COMMON) flow/eco_place.tcl flow/$(2).tcl $(3); echo "$(CTS_ARGS) $(EXTRACT_ARGS) $(4)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/$(1).sum
+	$(ECO_ENV) $(4) laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/$(2).tcl \
+	    > $(ECO_LAYOUT)/logs/$(1).log 2>&1 || { tail -n 30 $(ECO_LAYOUT)/logs/$(1).log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call eco_stage,1_logic,eco_logic,$(ECO_LAYOUT)/edits.txt $(LAYOUT_DIR)/final.odb,\
+    ECO_START=$(LAYOUT_DIR)/final.odb ECO_EDITS=$(ECO_LAYOUT)/edits.txt))
+$(eval $(call eco_stage,2_route,eco_route,flow/settings/cts.tcl flow/settings/route.tcl $(LAYOUT_SDC_INPUTS) $(ECO_LAYOUT)/1_logic.odb,\
+    ECO_FROM=1_logic ECO_STAGE=2_route ECO_NETS=touched_nets.txt))
+
+# setup and hold on the extracted routed ECO, then hold in shift mode
+$(eval $(call eco_stage,3_repair_func,eco_repair,flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(LAYOUT_SDC_INPUTS) $(ECO_LAYOUT)/2_route.odb,\
+    ECO_MODE=func ECO_FROM=2_route ECO_STAGE=3_repair_func))
+$(eval $(call eco_stage,4_repair_shift,eco_repair,flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SHIFT_SDC_INPUTS) $(ECO_LAYOUT)/3_repair_func.odb,\
+    SDC_FILES=constraints/shift.sdc ECO_MODE=shift ECO_FROM=3_repair_func ECO_STAGE=4_repair_shift))
+$(eval $(call eco_stage,final,eco_finish,flow/settings/cts.tcl $(LAYOUT_SDC_INPUTS) $(ECO_LAYOUT)/4_repair_shift.odb,ECO_FROM=4_repair_shift))
+
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef: $(ECO_LAYOUT)/final.odb ;
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) -rd abstract_dir=$(ABSTRACT_DIR) -rd macros=fakeregfile_128x64 \
+	    -rd def_file=$(ECO_LAYOUT)/final.def -rd gds_file=$(ECO_LAYOUT)/final.part.gds > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(ECO_LAYOUT)/logs/gds.log; rm -f $(ECO_LAYOUT)/final.part.gds; exit 1; }
+	mv $(ECO_LAYOUT)/final.part.gds $@
+	tail -n 1 $(ECO_LAYOUT)/logs/gds.log
+
+eco-layout: $(ECO_LAYOUT)/final.gds
