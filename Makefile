@@ -1,5 +1,15 @@
 BUILD ?= build
 TOP := cobh_dte
+LAYOUT_DIR ?= $(BUILD)/layout
+
+# revision 2, an ECO on release 1.3's layout, and the revision that the hand-off carries
+ECO := range_exclude
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_LAYOUT := $(ECO_DIR)/layout
+REVISION ?= 2
+HANDOFF_LAYOUT := $(if $(filter 1,$(REVISION)),$(LAYOUT_DIR),$(ECO_LAYOUT))
+HANDOFF_DIR ?= $(BUILD)/handoff$(if $(filter 1,$(REVISION)),_revision1)
 RTL_FILES := $(shell cat rtl/files.f)
 SIM_MODELS := $(shell cat rtl/sim/files.f)
 THREADS ?= 4
@@ -38,35 +48,51 @@ signoff-early: $(LAYOUT_DIR)/6_place.odb
 
 ci: model-test signoff-function place equivalence equivalence-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad bench-checks-bad bench-seeds skid-proof skid-proof-bad
 
-# the whole sign-off from a clean checkout to GDS, then the project's own checks on the final
-# layout; every step runs, and any failure fails the target. RECORD=--record renews
-# runs/signoff.csv from the run.
+# The whole sign-off from a clean checkout: release 1.3's layout with the
+# sign-off command, then revision 2's ECO with its own configuration and the
+# project's checks on the ECO layout. Every step runs, and any failure fails
+# the target. RECORD=--record renews runs/signoff.csv from both runs.
 RECORD ?=
-.PHONY: signoff
-signoff: $(LAYOUT_DIR)/final.gds
+SIGNOFF_ECO := signoff run signoff/$(TOP)_$(ECO).toml -j $(THREADS)
+.PHONY: signoff eco-checks
+signoff: $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT)/final.gds
 	@status=0; \
 	$(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_tree.txt || status=1; \
-	$(MAKE) power-on power-on-bad SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
-	$(MAKE) clock-report clock-report-bad || status=1; \
-	$(MAKE) plan-check plan-check-bad || status=1; \
-	$(MAKE) handoff handoff-check-bad || status=1; \
-	$(MAKE) bench bench-checks-bad bench-seeds bench-seeds-more skid-proof skid-proof-bad || status=1; \
-	$(MAKE) drc-unsampled drc-unsampled-bad || status=1; \
+	$(SIGNOFF_ECO) $(RECORD) --out $(BUILD)/signoff/$(TOP)_$(ECO) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# the project's own checks on revision 2's layout, each with its failing case
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+# options for the inner runs, as in -o FILE for a layout kept from an earlier run
+ECO_CHECK_MAKEFLAGS ?=
+eco-checks: $(ECO_LAYOUT)/final.gds $(ECO_STAMP)
+	@status=0; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) scan-shift scan-shift-bad SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains_tree.txt \
+	    SCAN_DIR=$(ECO_CHECK_DIR)/scan || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) power-on power-on-bad SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_DIR=$(ECO_CHECK_DIR)/scan \
+	    RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) clock-report clock-report-bad CLOCK_DB=$(ECO_LAYOUT)/final.odb CLOCK_SPEF=$(ECO_LAYOUT)/final.spef \
+	    CLOCK_DIR=$(ECO_CHECK_DIR)/clock || status=1; \
+	$(PLAN_CHECK) $(ECO_LAYOUT)/final.def || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) plan-check-bad || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) handoff handoff-check-bad REVISION=2 || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) eco-bench || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) drc-unsampled drc-unsampled-bad LAYOUT_DIR=$(ECO_LAYOUT) DRC_CUT_DIR=$(ECO_CHECK_DIR)/drc_unsampled || status=1; \
 	exit $$status
 
 # Revision 2 is a patch on a copy of the sources under build/, so that the
 # sources of revision 1 keep building release 1.3. The copy is refreshed by
 # content, so that what follows it is redone only when the patch changes.
-ECO := range_exclude
-ECO_DIR := $(BUILD)/eco/$(ECO)
-ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPIED := Makefile tools rtl tb model tests constraints design.json
+ECO_STAMP := $(ECO_DIR)/sources.stamp
 ECO_BENCH_RUNS = $(BENCH_RUNS) range_exclude
 
 .PHONY: eco-source eco-bench eco-model-test
-eco-source:
+eco-source: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ECO_PATCHES) eco/relocate_design.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')
 	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
 	@cp -r $(ECO_COPIED) $(ECO_DIR)/src.new/
 	@for patch in $(ECO_PATCHES); do \
@@ -77,7 +103,11 @@ eco-source:
 	@python3 eco/relocate_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $(ECO_DIR)/design.json.new
 	@if cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; then rm $(ECO_DIR)/design.json.new; \
 	  else mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; fi
+	@touch $@
 	@echo "revision 2 sources in $(ECO_SRC), patched by $(ECO_PATCHES)"
+
+# the copy's files change only when their content does
+$(addprefix $(ECO_SRC)/,$(shell cat rtl/files.f)) $(ECO_DIR)/design.json: $(ECO_STAMP) ;
 
 eco-bench: eco-source
 	$(MAKE) -C $(ECO_SRC) bench BENCH_RUNS="$(ECO_BENCH_RUNS)" THREADS=$(THREADS)
@@ -85,13 +115,15 @@ eco-bench: eco-source
 eco-model-test: eco-source
 	cd $(ECO_SRC) && python3 -m pytest -q tests/model
 
+include tools/eco.mk
+
 # hand-off to the cluster: GDS, abstract, netlist, SPEF, constraints and timing
 # views of both modes, the cluster's constraints for the block's ports, and the
 # pin placement, checked against the final layout and read through a wrapper
 .PHONY: handoff handoff-check-bad
 HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef
 CLUSTER_FILES := $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_cluster.sdc)
-VIEW_CHECK = python3 flow/check_views.py --design $(TOP) --def $(LAYOUT_DIR)/final.def \
+VIEW_CHECK = python3 flow/check_views.py --design $(TOP) --def $(HANDOFF_LAYOUT)/final.def \
     --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
     --clock func core_clk --clock shift scan_clk --corners FF SS \
     --untimed core_clk scan_clk scan_en scan_mode ahb_hmastlock 'ahb_hburst*' 'ahb_hprot*' 'ahb_htrans[0]'
@@ -102,18 +134,18 @@ VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 # mode, the block's constraints and the cluster's
 cluster_check = --cluster $(1) $(HANDOFF_DIR)/$(TOP)_$(1).sdc $(2)
 
-$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
-$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.odb
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/final.v $@
-$(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_DIR)/final.odb
+	cp $(HANDOFF_LAYOUT)/final.v $@
+$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_LAYOUT)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/final.spef $@
-$(HANDOFF_DIR)/$(TOP)_pins.csv: $(LAYOUT_DIR)/final.odb flow/pin_table.py
+	cp $(HANDOFF_LAYOUT)/final.spef $@
+$(HANDOFF_DIR)/$(TOP)_pins.csv: $(HANDOFF_LAYOUT)/final.odb flow/pin_table.py
 	@mkdir -p $(HANDOFF_DIR)
-	python3 flow/pin_table.py $(LAYOUT_DIR)/final.def --out $@
+	python3 flow/pin_table.py $(HANDOFF_LAYOUT)/final.def --out $@
 
 # the cluster's constraints for the block's ports, the functional ones only
 # where the layout shows each divided port on its own clock
