@@ -310,7 +310,7 @@ for lane in range(8):
     netlist.connect(old_driver, old_pin, "")
     edits.append(f"disconnect {old_driver.lstrip(chr(92))} {old_pin}")
     new_cell(f"eco_lane{lane}_selected_gate", master, {"A": chosen, "B": excluded, "C": included, "Y": root}, group)
-    old_roots.append(old_driver)
+    old_roots.append((group, old_driver))
     # the lane's new gates stand where the old term's gate stood
     for cell in added[group]:
         edits.append(f"near {cell.split()[0]} {old_driver.lstrip(chr(92))}")
@@ -378,7 +378,7 @@ removed = defaultdict(list)
 netlist.index()
 pending = list(old_roots)
 while pending:
-    name = pending.pop()
+    group, name = pending.pop()
     if name not in netlist.instances:
         continue
     master, pins = netlist.instances[name]
@@ -390,23 +390,23 @@ while pending:
     inputs = [n for p, n in pins.items() if netlist.direction(master, p) == "input"]
     netlist.remove(name)
     edits.append(f"remove {name.lstrip(chr(92))}")
-    removed["lanes"].append(f"{name.lstrip(chr(92))} {master}")
+    removed[group].append(f"{name.lstrip(chr(92))} {master}")
     netlist.index()
     for net in inputs:
         if not netlist.loads.get(net) and net not in netlist.outputs and net in netlist.driver:
-            pending.append(netlist.driver[net][0])
+            pending.append((group, netlist.driver[net][0]))
 netlist.index()
 
 # check by simulation against the resynthesized revision 2
 compared, differences = compare(netlist, golden, fixed, seeds=(11, 12, 13))
-print(f"simulated against revision 2: {compared} register, gate, macro and output inputs over 3 x 1024 patterns, "
+print(f"simulated against {args.golden}: {compared} register, gate, macro and output inputs over 3 x 1024 patterns, "
       f"{len(differences)} differ")
 for line in differences[:40]:
     print("  " + line)
 if differences:
     if args.differences:
         Path(args.differences).write_text("\n".join(differences) + "\n")
-    raise SystemExit("the edited netlist is not revision 2")
+    raise SystemExit("the edited netlist differs from the golden netlist")
 
 Path(args.edits).write_text("\n".join(edits) + "\n")
 
@@ -431,7 +431,7 @@ Path(args.chains_out).write_text("\n".join(out) + "\n")
 # record
 with open(args.record, "w") as record:
     record.write("group,added,removed,rewired pins,new nets\n")
-    for group in ["slave", "scan", "read data"] + [f"lane {lane}" for lane in range(8)] + ["lanes"]:
+    for group in ["slave", "scan", "read data"] + [f"lane {lane}" for lane in range(8)]:
         record.write(f"{group},{len(added[group])},{len(removed[group])},{len(rewired[group])},{len(new_nets[group])}\n")
     record.write("\nlane,selected net,polarity,hits,template\n")
     for row in lane_plan:

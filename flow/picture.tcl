@@ -16,10 +16,14 @@ set view {}
 foreach layer $hidden {
     lappend view -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 0.1 {*}$view $::env(IMAGE)
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution {*}$view $::env(IMAGE)
 
 # estimated routing congestion (RUDY) of the placement
 if {[info exists ::env(CONGESTION_IMAGE)]} {
-    save_image -resolution 0.1 {*}$view -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} \
+    save_image -resolution $resolution {*}$view -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} \
         $::env(CONGESTION_IMAGE)
 }
