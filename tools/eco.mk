@@ -63,3 +63,42 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/stream_gds.py
 	tail -n 1 $(ECO_LAYOUT)/logs/gds.log
 
 eco-layout: $(ECO_LAYOUT)/final.gds
+
+# Worst setup and hold through the changed cones and at the 100 worst ends
+# outside them, on release 1.3's layout and on the ECO's, each mode alone.
+ECO_PATHS_DIR := $(ECO_LAYOUT)/reports/paths
+eco_paths_run = $(ECO_ENV) SDC_FILES=constraints/$(3).sdc DB=$(1)/final.odb SPEF=$(1)/final.spef MODE=$(3) \
+    OUT=$(ECO_PATHS_DIR)/$(2)_$(3).csv laypnr -exit -no_init -threads $(LAYOUT_THREADS) flow/eco_paths.tcl \
+    > $(ECO_PATHS_DIR)/$(2)_$(3).log 2>&1 || { tail -n 20 $(ECO_PATHS_DIR)/$(2)_$(3).log; exit 1; }
+
+.PHONY: eco-paths
+eco-paths: $(ECO_LAYOUT)/final.odb $(LAYOUT_DIR)/final.odb flow/eco_paths.tcl flow/eco_paths.py
+	@mkdir -p $(ECO_PATHS_DIR)
+	@for mode in func shift; do \
+	    $(call eco_paths_run,$(LAYOUT_DIR),before,$$mode); \
+	    $(call eco_paths_run,$(ECO_LAYOUT),after,$$mode); \
+	done
+	python3 flow/eco_paths.py --before $(ECO_PATHS_DIR)/before_*.csv --after $(ECO_PATHS_DIR)/after_*.csv \
+	    | tee $(ECO_PATHS_DIR)/summary.txt
+
+# the routed ECO with the supply layers above M7 hidden
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.png
+$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) DEF=$(ECO_LAYOUT)/final.def \
+	    IMAGE=$@ HIDDEN_LAYERS="M8 M9 V7 V8" RESOLUTION=0.25 \
+	    openroad -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ECO_LAYOUT)/logs/routed_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_LAYOUT)/logs/routed_picture.log; rm -f $@; exit 1; }
+
+# the logic change checked against revision 1's netlist must fail
+.PHONY: eco-logic-bad
+eco-logic-bad: flow/eco_logic.py flow/eco_netlist.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains_tree.txt $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_LAYOUT)/bad
+	@if python3 flow/eco_logic.py --platform $(PLATFORM_DIR) --netlist $(LAYOUT_DIR)/final.v --golden $(SYNTH_NETLIST) \
+	    --chains $(LAYOUT_DIR)/scan_chains_tree.txt --edits $(ECO_LAYOUT)/bad/edits.txt \
+	    --chains-out $(ECO_LAYOUT)/bad/scan_chains_tree.txt --record $(ECO_LAYOUT)/bad/logic_change.csv \
+	    --differences $(ECO_LAYOUT)/bad/differences.txt > $(ECO_LAYOUT)/bad/logic.log 2>&1; then \
+	  cat $(ECO_LAYOUT)/bad/logic.log; echo "the change passed against revision 1"; exit 1; fi
+	@grep -q 'differs from the golden netlist' $(ECO_LAYOUT)/bad/logic.log || { cat $(ECO_LAYOUT)/bad/logic.log; exit 1; }
+	@head -n 1 $(ECO_LAYOUT)/bad/logic.log
+	@echo "the edited netlist differs from revision 1's at $$(wc -l < $(ECO_LAYOUT)/bad/differences.txt) inputs, as it must"
