@@ -46,7 +46,14 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/6_place.odb
 	$(SIGNOFF) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
 
-ci: model-test signoff-function place equivalence equivalence-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad bench-checks-bad bench-seeds skid-proof skid-proof-bad
+# revision 2's function checks on its patched copy
+ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+.PHONY: signoff-function-eco
+signoff-function-eco: $(ECO_STAMP)
+	signoff run signoff/$(TOP)_$(ECO).toml -j $(THREADS) --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/function_$(ECO)
+
+ci: model-test signoff-function place equivalence equivalence-layout signoff-early plan-check plan-check-bad scan-shift scan-shift-bad bench-checks-bad bench-seeds skid-proof skid-proof-bad \
+    eco-model-test signoff-function-eco
 
 # The whole sign-off from a clean checkout: release 1.3's layout with the
 # sign-off command, then revision 2's ECO with its own configuration and the

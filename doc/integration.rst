@@ -1,7 +1,31 @@
 Cobh-DTE integration notes
 ==========================
 
-Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. This is the manual of release 1.3. Its layout is that of release 1.2, with the same final netlist and DEF to the checksum: the RTL, the synthesized netlist and the placement of release 1.1, and the clock tree, hold cells and routing of the design specification's clock plan (section "Clock trees"). Release 1.3 changes the timing views, the cluster's constraints and the way the cluster reads the views, and adds a flat read of the block that every view is held to, port by port (section "Timing views"). The layout's figures below come from run r16, which built that layout; the views' figures from run r21, which wrote and read them with ``make handoff``; and the error of release 1.2's views from run r20.
+Cobh-DTE is delivered to the cluster as one hard macro, ``cobh_dte``, of 207.846 um by 149.580 um, placed with its long edge north. Its behaviour at the ports is specified in the interface specification (document "Cobh-DTE interface"), and its internal structure in the design specification (document "Cobh-DTE design specification"). This document covers what the cluster needs to place, connect, time and test it. This is the manual of releases 1.3 and 1.4. Release 1.4 carries revision 2 of the block, an ECO on the routed layout of release 1.3 (section Revisions); what follows holds for both unless that section says otherwise. The layout of release 1.3 is that of release 1.2, with the same final netlist and DEF to the checksum: the RTL, the synthesized netlist and the placement of release 1.1, and the clock tree, hold cells and routing of the design specification's clock plan (section "Clock trees"). Release 1.3 changes the timing views, the cluster's constraints and the way the cluster reads the views, and adds a flat read of the block that every view is held to, port by port (section "Timing views"). The layout's figures below come from run r16, which built that layout; the views' figures from run r21, which wrote and read them with ``make handoff``; and the error of release 1.2's views from run r20.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release
+     - ``ID``
+     - layout
+     - hand-off
+   * - 1
+     - 1.0 to 1.3
+     - 0xC0B10001
+     - release 1.2's (final DEF MD5 8528c48343a524c357858a4cf380f449)
+     - ``make handoff REVISION=1``, into ``build/handoff_revision1``
+   * - 2
+     - 1.4
+     - 0xC0B10002
+     - release 1.3's with the ECO of revision 2 (``make eco``, into ``build/eco/range_exclude/layout``)
+     - ``make handoff``, into ``build/handoff``
+
+Revision 2 adds the exclude bits of ``FILTER`` (interface, section Revision 2). Its ports, pin shapes and order, outline, abstract, supply pins, clocks and constraints are those of revision 1, so a cluster that integrated revision 1 takes revision 2's GDS, netlist, SPEF and timing views in place of revision 1's with nothing else changed. The ECO adds 53 cells and removes 10 of 70,916, moves none, and reroutes about 100 nets (run r23). Its port timing differs from revision 1's by under 1 ps: in the cluster's reads of revision 2's views against its flat netlist, every timed port lies within -1.0 to +0.6 ps, against release 1.3's bounds of 2 ps of optimism and 15 ps of pessimism (run r23). The two exclude registers join scan chain 12 after ``RANGE0_ENABLE``, so that chain is 1,065 registers long in revision 2 and 1,063 in revision 1. The chain lists come with the hand-off build (``scan_chains_tree.txt`` of each layout).
 
 Views
 -----
