@@ -96,6 +96,9 @@ except = [
 ]
 reason = "revision 2 replaces each lane's selected term, so its old merging gates lose their loads and are removed, and adds the two exclude registers to the quarter_clk leaf of the range enables and to their scan chain"
 
+# No cell of release 1.3 moves. The logic change adds 49 cells (16 in the
+# slave, 3 for the read data, 3 to 6 in each lane) and the repairs a few hold
+# cells, well within 300.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -104,6 +107,8 @@ max = 0
 figure = "cells_added"
 max = 300
 
+# The change touches the pins of 98 nets and the repairs about 4 more; the
+# router may move at most one neighbour for each, so 2 x 102, rounded down.
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 200
