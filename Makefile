@@ -46,8 +46,9 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/6_place.odb
 	$(SIGNOFF) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
 
-# revision 2's function checks on its patched copy
-ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# Revision 2's function checks on its patched copy. Its coverage and mutant
+# checks take about 20 minutes, so CI leaves them to make signoff.
+ECO_FUNCTION_CHECKS ?= lock,design,bench
 .PHONY: signoff-function-eco
 signoff-function-eco: $(ECO_STAMP)
 	signoff run signoff/$(TOP)_$(ECO).toml -j $(THREADS) --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/function_$(ECO)
@@ -56,17 +57,22 @@ ci: model-test signoff-function place equivalence equivalence-layout signoff-ear
     eco-model-test signoff-function-eco
 
 # The whole sign-off from a clean checkout: release 1.3's layout with the
-# sign-off command, then revision 2's ECO with its own configuration and the
-# project's checks on the ECO layout. Every step runs, and any failure fails
-# the target. RECORD=--record renews runs/signoff.csv from both runs.
+# sign-off command, and beside it revision 2's ECO with its own configuration
+# and the project's checks on the ECO layout. Every step runs, and any
+# failure fails the target. RECORD=--record renews runs/signoff.csv from both
+# runs, each of which writes the rows of its own configuration.
 RECORD ?=
 SIGNOFF_ECO := signoff run signoff/$(TOP)_$(ECO).toml -j $(THREADS)
 .PHONY: signoff eco-checks
-signoff: $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT)/final.gds
+signoff: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	( $(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/$(TOP) > $(BUILD)/signoff/$(TOP).log 2>&1 ) & release=$$!; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) $(ECO_LAYOUT)/final.gds || status=1; \
 	$(SIGNOFF_ECO) $(RECORD) --out $(BUILD)/signoff/$(TOP)_$(ECO) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	wait $$release || status=1; \
+	cat $(BUILD)/signoff/$(TOP).log; \
 	exit $$status
 
 # the project's own checks on revision 2's layout, each with its failing case
@@ -84,7 +90,7 @@ eco-checks: $(ECO_LAYOUT)/final.gds $(ECO_STAMP)
 	$(PLAN_CHECK) $(ECO_LAYOUT)/final.def || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) plan-check-bad || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) handoff handoff-check-bad REVISION=2 || status=1; \
-	$(MAKE) $(ECO_CHECK_MAKEFLAGS) eco-bench || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) eco-bench eco-logic-bad eco-paths || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) drc-unsampled drc-unsampled-bad LAYOUT_DIR=$(ECO_LAYOUT) DRC_CUT_DIR=$(ECO_CHECK_DIR)/drc_unsampled || status=1; \
 	exit $$status
 
