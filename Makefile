@@ -90,7 +90,7 @@ eco-checks: $(ECO_LAYOUT)/final.gds $(ECO_STAMP)
 	$(PLAN_CHECK) $(ECO_LAYOUT)/final.def || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) plan-check-bad || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) handoff handoff-check-bad REVISION=2 || status=1; \
-	$(MAKE) $(ECO_CHECK_MAKEFLAGS) eco-bench eco-logic-bad eco-paths || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) eco-bench eco-bench-bad eco-logic-bad eco-paths || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) drc-unsampled drc-unsampled-bad LAYOUT_DIR=$(ECO_LAYOUT) DRC_CUT_DIR=$(ECO_CHECK_DIR)/drc_unsampled || status=1; \
 	exit $$status
 
@@ -127,6 +127,11 @@ eco-bench: eco-source
 
 eco-model-test: eco-source
 	cd $(ECO_SRC) && python3 -m pytest -q tests/model
+
+# revision 2's faults, each applied to the patched RTL, must fail their runs with their messages
+.PHONY: eco-bench-bad
+eco-bench-bad: eco-source
+	$(MAKE) -C $(ECO_SRC) bench-checks-bad BENCH_FAULTS="$(abspath $(wildcard eco/$(ECO)/faults/*.patch))" THREADS=$(THREADS)
 
 include tools/eco.mk
 
