@@ -25,7 +25,7 @@ Revisions
      - release 1.3's with the ECO of revision 2 (``make eco``, into ``build/eco/range_exclude/layout``)
      - ``make handoff``, into ``build/handoff``
 
-Revision 2 adds the exclude bits of ``FILTER`` (interface, section Revision 2). Its ports, pin shapes and order, outline, abstract, supply pins, clocks and constraints are those of revision 1, so a cluster that integrated revision 1 takes revision 2's GDS, netlist, SPEF and timing views in place of revision 1's with nothing else changed. The ECO adds 53 cells and removes 10 of 70,916, moves none, and reroutes about 100 nets (run r23). Its port timing differs from revision 1's by under 1 ps: in the cluster's reads of revision 2's views against its flat netlist, every timed port lies within -1.0 to +0.6 ps, against release 1.3's bounds of 2 ps of optimism and 15 ps of pessimism (run r23). The two exclude registers join scan chain 12 after ``RANGE0_ENABLE``, so that chain is 1,065 registers long in revision 2 and 1,063 in revision 1. The chain lists come with the hand-off build (``scan_chains_tree.txt`` of each layout).
+Revision 2 adds the exclude bits of ``FILTER`` (interface, section Revision 2). Its ports, pin shapes and order, outline, abstract, supply pins, clocks and constraints are those of revision 1, so a cluster that integrated revision 1 takes revision 2's GDS, netlist, SPEF and timing views in place of revision 1's with nothing else changed. The ECO adds 51 cells, removes 10 and swaps the threshold flavor of 26 in place, moves none, and reroutes 153 nets (run r23). Its port timing differs from revision 1's by under 1 ps: in the cluster's reads of revision 2's views against its flat netlist, every timed port lies within -1.0 to +0.6 ps, against release 1.3's bounds of 2 ps of optimism and 15 ps of pessimism (run r23). The two exclude registers join scan chain 12 after ``RANGE0_ENABLE``, so that chain is 1,065 registers long in revision 2 and 1,063 in revision 1. The chain lists come with the hand-off build (``scan_chains_tree.txt`` of each layout).
 
 Views
 -----
