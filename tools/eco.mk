@@ -19,9 +19,11 @@ $(ECO_NETLIST): $(ECO_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	grep -E 'FLOW-04[0-2]|PROOF-001|^scan flops' $(ECO_SYNTH_DIR)/synth.log
 
 # the logic change, checked by simulation against the resynthesized netlist
-$(ECO_LAYOUT)/edits.txt $(ECO_LAYOUT)/scan_chains_tree.txt $(ECO_LAYOUT)/logic_change.csv: flow/eco_logic.py flow/eco_netlist.py \
+$(ECO_LAYOUT)/edits.txt $(ECO_LAYOUT)/scan_chains_tree.txt $(ECO_LAYOUT)/logic_change.csv: flow/eco_logic.py flow/eco_netlist.py eco/$(ECO)/start.md5 \
         $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains_tree.txt $(ECO_NETLIST)
 	@mkdir -p $(ECO_LAYOUT)/logs
+	@cd $(LAYOUT_DIR) && md5sum --quiet -c $(abspath eco/$(ECO)/start.md5) \
+	    || { echo "the final layout is not release 1.3's, which the ECO starts from"; exit 1; }
 	python3 flow/eco_logic.py --platform $(PLATFORM_DIR) --netlist $(LAYOUT_DIR)/final.v --golden $(ECO_NETLIST) \
 	    --chains $(LAYOUT_DIR)/scan_chains_tree.txt --edits $(ECO_LAYOUT)/edits.txt \
 	    --chains-out $(ECO_LAYOUT)/scan_chains_tree.txt --record $(ECO_LAYOUT)/logic_change.csv \
