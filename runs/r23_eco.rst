@@ -174,4 +174,4 @@ The project's checks on the ECO layout (``make eco-checks``) passed, each with i
 What stays open
 ---------------
 
-The gate simulation, the goals and the record of the revision 2 configuration were not part of the run above; the release run of release 1.4 runs every check of both configurations from a clean checkout. The picture ``r23_route.png`` is the routed ECO with the supply layers above M7 hidden; the change's cells are too few to see at that scale.
+A whole run of the revision 2 configuration on the same layout, with the bench patch in (``signoff run signoff/cobh_dte_range_exclude.toml --record``, commit bff58c9's sources), then ended ``SIGNOFF PASS cobh_dte_range_exclude: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``: gate simulation on the synthesized and the ECO netlist, goals (cells moved 0, cells added 51, nets rerouted 153) and every check above among them. It wrote the configuration's 16 main figures into ``runs/signoff.csv`` beside release 1.3's, which it kept. This is not yet the release run: that runs ``make signoff`` and ``signoff run --release`` of both configurations from a clean checkout of the release commit. The picture ``r23_route.png`` is the routed ECO with the supply layers above M7 hidden; the change's cells are too few to see at that scale.
