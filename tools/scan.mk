@@ -41,15 +41,17 @@ scan-shift-bad: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.hex $(SCAN_CELLS)/file
 	    echo "a chain that was not cut is reported"; exit 1; fi
 	@echo "the cut chain fails as it must"
 
-# four-state run from power-on, on the RTL and on the placed netlist, in both release orders
+# four-state run from power-on, on the RTL and on the placed netlist, in both release orders;
+# POWER_ON_RTL names another revision's RTL without touching RTL_FILES, on which synthesis depends
 POWER_ON_ORDERS := minimum debug_first
+POWER_ON_RTL ?= $(RTL_FILES)
 
 power-on: $(SCAN_NETLIST) $(SCAN_CELLS)/files.f
 	@mkdir -p $(SCAN_DIR)
 	@status=0; \
 	for order in $(POWER_ON_ORDERS); do \
 	    echo "rtl, $$order"; \
-	    $(RTL_SIM) $(SIM_MODELS) $(RTL_FILES) tests/scan/power_on_tb.sv --top power_on_tb +order=$$order \
+	    $(RTL_SIM) $(SIM_MODELS) $(POWER_ON_RTL) tests/scan/power_on_tb.sv --top power_on_tb +order=$$order \
 	        > $(SCAN_DIR)/power_on_rtl_$$order.log 2>&1; \
 	    $(call sim_verdict,$(SCAN_DIR)/power_on_rtl_$$order.log,POWER-ON PASS) || status=1; \
 	    echo "netlist, $$order"; \
@@ -62,7 +64,7 @@ power-on: $(SCAN_NETLIST) $(SCAN_CELLS)/files.f
 # a start without the debug reset must leave a control output unknown
 power-on-bad:
 	@mkdir -p $(SCAN_DIR)
-	$(RTL_SIM) $(SIM_MODELS) $(RTL_FILES) tests/scan/power_on_tb.sv --top power_on_tb +omit=dbg_rst_n \
+	$(RTL_SIM) $(SIM_MODELS) $(POWER_ON_RTL) tests/scan/power_on_tb.sv --top power_on_tb +omit=dbg_rst_n \
 	    > $(SCAN_DIR)/power_on_bad.log 2>&1; \
 	    if $(call sim_verdict,$(SCAN_DIR)/power_on_bad.log,POWER-ON PASS); then echo "a start without reset passed"; exit 1; fi
 	@grep -q 'a control output is unknown' $(SCAN_DIR)/power_on_bad.log || { echo "no unknown output reported"; exit 1; }
