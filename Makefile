@@ -70,28 +70,34 @@ signoff: $(LAYOUT_DIR)/final.gds
 	( $(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/$(TOP) > $(BUILD)/signoff/$(TOP).log 2>&1 ) & release=$$!; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) $(ECO_LAYOUT)/final.gds || status=1; \
 	$(SIGNOFF_ECO) $(RECORD) --out $(BUILD)/signoff/$(TOP)_$(ECO) || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) eco-checks || status=1; \
 	wait $$release || status=1; \
 	cat $(BUILD)/signoff/$(TOP).log; \
+	( cd $(LAYOUT_DIR) && md5sum --quiet -c $(abspath eco/$(ECO)/start.md5) ) \
+	    && echo "release 1.3's final DEF and netlist kept their checksums" \
+	    || { echo "release 1.3's final DEF or netlist changed during the run"; status=1; }; \
 	exit $$status
 
 # the project's own checks on revision 2's layout, each with its failing case
 ECO_CHECK_DIR := $(ECO_DIR)/checks
-# options for the inner runs, as in -o FILE for a layout kept from an earlier run
-ECO_CHECK_MAKEFLAGS ?=
+# Options for the inner runs. Release 1.3's synthesized netlist and final
+# layout are never remade by them: release 1.3's sign-off reads those files
+# in the background meanwhile, and the ECO starts from them.
+RELEASE_KEPT = $(SYNTH_NETLIST) $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final.spef final.gds scan_chains_tree.txt)
+ECO_CHECK_MAKEFLAGS ?= $(addprefix -o ,$(RELEASE_KEPT))
 eco-checks: $(ECO_LAYOUT)/final.gds $(ECO_STAMP)
 	@status=0; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) scan-shift scan-shift-bad SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains_tree.txt \
 	    SCAN_DIR=$(ECO_CHECK_DIR)/scan || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) power-on power-on-bad SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_DIR=$(ECO_CHECK_DIR)/scan \
-	    RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	    POWER_ON_RTL="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) clock-report clock-report-bad CLOCK_DB=$(ECO_LAYOUT)/final.odb CLOCK_SPEF=$(ECO_LAYOUT)/final.spef \
 	    CLOCK_DIR=$(ECO_CHECK_DIR)/clock || status=1; \
 	$(PLAN_CHECK) $(ECO_LAYOUT)/final.def || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) plan-check-bad || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) handoff handoff-check-bad REVISION=2 || status=1; \
 	$(MAKE) $(ECO_CHECK_MAKEFLAGS) eco-bench eco-bench-bad eco-logic-bad eco-paths || status=1; \
-	$(MAKE) $(ECO_CHECK_MAKEFLAGS) drc-unsampled drc-unsampled-bad LAYOUT_DIR=$(ECO_LAYOUT) DRC_CUT_DIR=$(ECO_CHECK_DIR)/drc_unsampled || status=1; \
+	$(MAKE) $(ECO_CHECK_MAKEFLAGS) drc-unsampled drc-unsampled-bad DRC_LAYOUT=$(ECO_LAYOUT) DRC_CUT_DIR=$(ECO_CHECK_DIR)/drc_unsampled || status=1; \
 	exit $$status
 
 # Revision 2 is a patch on a copy of the sources under build/, so that the
@@ -269,10 +275,11 @@ DRC_PASSED ?= 1.9 1.12 2.5 2.12 3.4 6.5 6.12 9.7 10.5 10.12 14.7 14.12 17.10 18.
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 PYTHON_EXE ?= python3
 DRC_CUT_DIR := $(BUILD)/drc_unsampled
+DRC_LAYOUT ?= $(LAYOUT_DIR)
 
 define drc_windows
 	@rm -rf $(2) && mkdir -p $(2)
-	$(PYTHON_EXE) flow/drc_cut.py $(3) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(2) $(1) > $(2)/cut.log
+	$(PYTHON_EXE) flow/drc_cut.py $(3) $(DRC_LAYOUT)/final.gds $(DRC_LAYOUT)/final.def $(2) $(1) > $(2)/cut.log
 	@for window in $(1); do echo $$window; done | tr . _ | xargs -P $(THREADS) -I{} sh -c \
 	  'klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $(2))/window_{}.gds -rd report_file=$(abspath $(2))/window_{}.lyrdb > $(2)/window_{}.log 2>&1'
 endef
@@ -281,12 +288,12 @@ endef
 drc-unsampled:
 	$(call drc_windows,$(DRC_PASSED),$(DRC_CUT_DIR)/passed,)
 	$(call drc_windows,$(DRC_UNSAMPLED),$(DRC_CUT_DIR)/unsampled,)
-	$(PYTHON_EXE) flow/drc_compare.py --def $(LAYOUT_DIR)/final.def --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
+	$(PYTHON_EXE) flow/drc_compare.py --def $(DRC_LAYOUT)/final.def --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
 	    --unchecked $(foreach window,$(DRC_UNSAMPLED),$(DRC_CUT_DIR)/unsampled/window_$(subst .,_,$(window)).lyrdb)
 
 drc-unsampled-bad: drc-unsampled
 	$(call drc_windows,$(firstword $(DRC_UNSAMPLED)),$(DRC_CUT_DIR)/bad,--defect)
-	@if $(PYTHON_EXE) flow/drc_compare.py --def $(LAYOUT_DIR)/final.def --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
+	@if $(PYTHON_EXE) flow/drc_compare.py --def $(DRC_LAYOUT)/final.def --checked $(DRC_CUT_DIR)/passed/*.lyrdb \
 	    --unchecked $(DRC_CUT_DIR)/bad/*.lyrdb > $(DRC_CUT_DIR)/bad/compare.log 2>&1; then \
 	  cat $(DRC_CUT_DIR)/bad/compare.log; echo "M3 wires below the minimum width passed"; exit 1; fi
 	@grep FAIL $(DRC_CUT_DIR)/bad/compare.log
