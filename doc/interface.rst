@@ -61,7 +61,7 @@ Each domain has its own active-low reset. Each is asynchronous at the pin and re
      - 16 ``core_clk`` cycles
      - AHB-Lite slave, all registers, timestamp
 
-Each minimum covers two edges of the domain's clock for the synchronizer, one edge for the synchronous reset, and the one-``half_clk``-cycle grant and restart handshakes between lanes and the output stage. The resets may be asserted in any order and together. After power-up the registers hold arbitrary values until ``dbg_rst_n`` has acted, so ``core_rst_n`` and ``trace_rst_n`` must not end before ``dbg_rst_n`` has been low for its minimum length after ``div_sync`` is first seen. Otherwise the lanes could run a few cycles on arbitrary enables, and the trace port could carry a sync word with an arbitrary timestamp.
+Each reset acts at edge *j* + 2 of its domain's clock, where *j* is the first edge at which its pin is sampled low (two edges through the synchronizer, then the synchronous reset). Each minimum covers two edges of the domain's clock for the synchronizer, one edge for the synchronous reset, and the one-``half_clk``-cycle grant and restart handshakes between lanes and the output stage. The resets may be asserted in any order and together. After power-up the registers hold arbitrary values until ``dbg_rst_n`` has acted, so ``core_rst_n`` and ``trace_rst_n`` must not end before ``dbg_rst_n`` has been low for its minimum length after ``div_sync`` is first seen. Otherwise the lanes could run a few cycles on arbitrary enables, and the trace port could carry a sync word with an arbitrary timestamp.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -191,7 +191,7 @@ Bit *i* of the miss's byte mask is set when byte *i* of value XOR way 0 is non-z
 
 A drop or filter record stands for the given number of accesses that came after the previous hit, miss or restart record of the lane and before the next hit or miss. Where both are present, the drop record comes first. Their order among those accesses is not recorded.
 
-A restart record tells a decoder to clear its copy of the lane's table. Its access number is the number of the first access that is accounted for after it, as a hit, a miss, or one of the accesses of a drop or filter record. Records of accesses before that number never follow the restart. A restart record is never followed by a drop or filter record that counts accesses from before it. Two restart records may follow each other, for example when a sync word and an enable coincide.
+A restart record tells a decoder to clear its copy of the lane's table. Its access number is the number of the first access that is accounted for after it, as a hit, a miss, or one of the accesses of a drop or filter record. Records of accesses before that number never follow the restart. A restart record is never followed by a drop or filter record that counts accesses from before it. Counts still pending when a restart leaves are discarded, whatever its cause, and its access number accounts for their accesses. Two restart records may follow each other, for example when a sync word and an enable coincide.
 
 Counts are exact. A count is emitted before it passes 65535: a count that reaches 65535 is sent alone as soon as the skid is empty, and counting goes on from zero. When a further access would make a count pass 65535 before it can be emitted, the lane discards its pending counts and restarts instead, and the accesses up to the restart are accounted for by the restart's access number alone.
 
@@ -217,7 +217,7 @@ A lane word holds one or more whole records from nibble 0 upward; no record span
 
 The records that belong to one access form a group: a restart or the drop and filter counts, then the hit or miss. A lane places one group per ``core_clk`` cycle, so that the counts add no cycle to a core that retires an access in every cycle. A group of at most 31 nibbles is kept in one word: when it does not fit in the open word, the word is closed and the group starts the next one. Only a restart followed by a miss of more than 18 nibbles exceeds 31 nibbles; its restart record is placed first as a group of its own, and its miss follows as the next group. A restart or counts sent without an access form a group alone.
 
-A lane closes its open word when the next group does not fit, when the word has held records for 32 ``core_clk`` cycles, or when the lane's tracing is disabled and every record of its earlier accesses is in the word.
+A lane closes its open word when the next group does not fit, at the 32nd ``core_clk`` edge after its first group was placed (groups placed 31 cycles apart share a word, groups 32 cycles apart do not), or when the lane's tracing is disabled and every record of its earlier accesses is in the word.
 
 Sync words and restarts
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,16 +226,16 @@ The output stage inserts a sync word when ``TRACE_ENABLE`` rises, after ``trace_
 
 A lane restarts when ``core_rst_n`` ends, when its tracing becomes enabled, when a sync word is inserted, and when a count overflows. A decoder can start at any restart record of a lane. A decoder that starts at a sync word ignores each lane's records until that lane's next restart record; records of a lane may still precede its restart in words after the sync word. Because words can be lost at a ``trace_rst_n`` without a mark, a decoder treats every sync word in the same way, and resumes each lane at its next restart record.
 
-Restart requests that arrive while a lane's restart still waits give one restart record. A restart sent without an access carries the number that the next access will get. A lane whose tracing is disabled ignores sync words. The ``SYNC_INTERVAL`` count starts again at every sync word. Each sync word makes every enabled lane send a word that holds its restart record, so a ``SYNC_INTERVAL`` at or below the number of enabled lanes lets those words alone call the next sync word, and the trace never becomes idle; an interval of 16 or more avoids this.
+Restart requests that arrive while a lane's restart still waits give one restart record. A restart sent without an access carries the number that the next access will get. A lane whose tracing is disabled ignores sync words. The ``SYNC_INTERVAL`` count starts again at every sync word. The count is 16 bits wide and wraps. A sync word is due whenever it is at or above a non-zero ``SYNC_INTERVAL``, so a write at or below the count makes one due at once. One sync word serves every cause that arrives before it is made. A rise of ``TRACE_ENABLE`` whose sync word has not been made when ``TRACE_ENABLE`` clears again gives none. Each sync word makes every enabled lane send a word that holds its restart record, so a ``SYNC_INTERVAL`` at or below the number of enabled lanes lets those words alone call the next sync word, and the trace never becomes idle; an interval of 16 or more avoids this.
 
 Flow control and drops
 ----------------------
 
-A lane looks up one traced access per ``core_clk`` cycle. Its records leave the lane at one per ``core_clk`` cycle, and the trace port moves one word per ``half_clk`` cycle while ``trace_ready`` is high. When the output cannot keep up, the lane's dictionary stops issuing, and the traced accesses that follow wait in the lane's skid buffer. The skid holds ``SKID_DEPTH`` accesses (1 in this build, set from the cell count of the first synthesis; 1 to 4 are accepted). While it is full, each further traced access is dropped and counted in the drop count, which is sent as record 4 with the next traced access or, without one, in the first cycle in which the skid is empty. A filter count is sent with the next traced access, or alone in the first cycle in which no access is filtered and the skid is empty, so a long run of filtered accesses gives one record 5 per 65535 accesses. An access that is dropped never reaches the dictionary, so a decoder's table stays equal to the lane's.
+A lane looks up one traced access per ``core_clk`` cycle. Its records leave the lane at one per ``core_clk`` cycle, and the trace port moves one word per ``half_clk`` cycle while ``trace_ready`` is high. When the output cannot keep up, the lane's dictionary stops issuing, and the traced accesses that follow wait in the lane's skid buffer. The skid holds ``SKID_DEPTH`` accesses (1 in this build, set from the cell count of the first synthesis; 1 to 4 are accepted). While it is full, each further traced access is dropped and counted in the drop count, which is sent as record 4 with the next traced access or, without one, in the first cycle in which the skid is empty. A filter count is sent with the next traced access, with a drop count that is sent without an access, or alone in the first cycle in which no access is filtered and the skid is empty, so a long run of filtered accesses gives one record 5 per 65535 accesses, and one more for each drop count that leaves during the run, unless a restart discards the count (section Records). An access that is dropped never reaches the dictionary, so a decoder's table stays equal to the lane's.
 
 While the output is stalled, a lane holds, beyond its skid: one word waiting for the arbiter, its open word, one group in the formatter and the groups of four accesses in its record queue. The output stage holds 130 words: 128 in the trace FIFO and two in the trace port registers.
 
-Tracing can be disabled while accesses wait in the skid. Each of them was traced when it was accepted, so it is still looked up in its turn and gives its hit or miss record, with the counts that were pending when it entered the skid. The drop count held at the disable stands for the traced accesses dropped after the last of them, and the filter count for the filtered accesses after it. Accesses accepted after the disable add to neither. The held counts are sent without an access, as a group alone, in the first cycle in which the skid is empty, and the lane closes its open word only after that group. When the lane's tracing is enabled again before the held counts have left, for example while the output is still stalled, the accesses in the skid are still looked up ahead of the restart, but the held counts are discarded and the restart's access number accounts for the accesses that they stood for.
+Tracing can be disabled while accesses wait in the skid. Each of them was traced when it was accepted, so it is still looked up in its turn and gives its hit or miss record, with the counts that were pending when it entered the skid. The drop count held at the disable stands for the traced accesses dropped after the last of them, and the filter count for the filtered accesses after it. Accesses accepted after the disable add to neither. Accesses dropped or filtered while a restart waits are counted in no record, also when a disable cancels that restart, so the counts held at such a disable stand only for accesses before the request. The held counts are sent without an access, as a group alone, in the first cycle in which the skid is empty, and the lane closes its open word only after that group. When the lane's tracing is enabled again before the held counts have left, for example while the output is still stalled, the accesses in the skid are still looked up ahead of the restart, but the held counts are discarded and the restart's access number accounts for the accesses that they stood for.
 
 Trace port
 ----------
@@ -280,10 +280,10 @@ The slave decodes a 4 KB window on ``quarter_clk``. Transfers are sampled when `
      - OKAY, no wait state; the value that the register holds just before the edge that ends the address phase
    * - read of a counter
      - OKAY, one wait state
-   * - read whose address phase ends at the edge that ends a write's data phase
-     - OKAY, one wait state; the read returns the written value
+   * - read whose address phase ends at the edge that ends the data phase of a write with an OKAY response, to a read-only register too
+     - OKAY, one wait state; the read returns the value that the register holds just before the edge that ends its wait state, which for the written register is the written value
    * - transfer to an address that is not in the map, or with ``ahb_hsize`` above 2
-     - ERROR, two cycles as AHB-Lite requires; a write has no effect
+     - ERROR, two cycles as AHB-Lite requires; a write has no effect, and an ERROR write gives the next read no wait state
    * - write to a read-only register
      - OKAY; no effect
 
@@ -364,7 +364,7 @@ Register map
      - 0
      - core N's dropped accesses, those lost while a restart waits included
 
-The timestamp counts ``quarter_clk`` cycles from zero after ``dbg_rst_n`` ends, by one at every edge without a timestamp write, with the carry from the low half into the high half. A write to either half replaces that half at the edge that ends the data phase, and that edge's increment is lost; there is no carry into the other half in that cycle. A 64-bit value is read as high, low, high, repeating when the two high halves differ.
+The timestamp counts ``quarter_clk`` cycles from zero after ``dbg_rst_n`` ends (a read whose address phase ends at edge *k* + 2 of section Release timing returns 0), by one at every edge without a timestamp write, with the carry from the low half into the high half. A write to either half replaces that half at the edge that ends the data phase, and that edge's increment is lost; there is no carry into the other half in that cycle. A 64-bit value is read as high, low, high, repeating when the two high halves differ.
 
 The counters count on ``core_clk``, are cleared by ``core_rst_n`` and wrap at 2\ :sup:`32`. A counter read returns the count of the ``core_clk`` cycle two cycles before the ``quarter_clk`` edge that ends its wait state, which is six ``core_clk`` cycles before the edge that ends its data phase.
 

@@ -357,15 +357,14 @@ class Lane:
         self.groups.append(entries)
         self.packer.place(nibbles)
 
-    def _take_counts(self, filters=True):
+    def _take_counts(self):
         entries = []
         if self.drop_count:
             entries.append(LogEntry(DropRecord(self.drop_count), None))
-        if filters and self.filter_count:
+        if self.filter_count:
             entries.append(LogEntry(FilterRecord(self.filter_count), None))
         self.drop_count = 0
-        if filters:
-            self.filter_count = 0
+        self.filter_count = 0
         return entries
 
     def _take_restart(self, number):
@@ -376,10 +375,10 @@ class Lane:
         return [LogEntry(RestartRecord(number), number)]
 
     def _request_restart(self):
-        # requests that arrive while a restart waits give one record
+        # requests that arrive while a restart waits give one record; the
+        # counts are held until the restart leaves, which discards them, or a
+        # disable cancels it, which sends them
         self.restart_pending = True
-        self.drop_count = 0
-        self.filter_count = 0
 
     def _filtered(self, number, skid_empty):
         # a cycle with a filtered access and an empty skid is an idle issue slot
@@ -389,21 +388,21 @@ class Lane:
                 self._place(self._take_restart((number + 1) % NUMBER_MODULUS))
             return
 
-        # a filter count held at its maximum behind a busy skid leaves before this access is counted
-        if skid_empty and self.filter_count == COUNT_MAX:
+        # a pending drop count, or a filter count held at its maximum behind a
+        # busy skid, leaves with the filter count so far before this access is counted
+        if skid_empty and (self.drop_count or self.filter_count == COUNT_MAX):
             self._place(self._take_counts())
+
+        # an overflowing count wraps to zero
         if self.filter_count == COUNT_MAX:
+            self.filter_count = 0
             self._request_restart()
             return
         self.filter_count += 1
 
-        # the filter count is held while filtered accesses keep arriving, unless
-        # it reaches its maximum, and a drop count leaves alone
-        if skid_empty:
-            if self.filter_count == COUNT_MAX:
-                self._place(self._take_counts())
-            elif self.drop_count:
-                self._place(self._take_counts(filters=False))
+        # the filter count is held while filtered accesses keep arriving, unless it reaches its maximum
+        if skid_empty and self.filter_count == COUNT_MAX:
+            self._place(self._take_counts())
 
     # events
 
@@ -424,6 +423,7 @@ class Lane:
             self.drops = (self.drops + 1) % COUNTER_MODULUS
             if not self.restart_pending:
                 if self.drop_count == COUNT_MAX:
+                    self.drop_count = 0
                     self._request_restart()
                 else:
                     self.drop_count += 1
@@ -470,11 +470,11 @@ class Lane:
     def configure(self, config):
         was_enabled = self.config.enable
         if was_enabled and not config.enable:
-            # counts go out before the word closes, and a waiting restart is
-            # dropped because enabling again requests a new one
-            if not self.restart_pending:
-                self._place(self._take_counts())
+            # counts go out before the word closes, also those held while a
+            # restart waits, and a waiting restart is dropped because enabling
+            # again requests a new one
             self.restart_pending = False
+            self._place(self._take_counts())
             self.packer.close()
         self.config = config
         if config.enable and not was_enabled:

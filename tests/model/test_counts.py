@@ -43,16 +43,17 @@ def test_filter_count_held_while_filtered_accesses_arrive():
     assert lane.groups[-1] == [LogEntry(FilterRecord(4), None)]
 
 
-def test_drop_count_leaves_alone_at_filtered_access_with_empty_skid():
+def test_drop_count_leaves_with_filter_count_at_filtered_access_with_empty_skid():
     lane = started(LaneConfig(enable=True, trace_stores=False))
     lane.access(busy_store())
     lane.access(load(dropped=True))
     lane.access(load(dropped=True))
     lane.access(store())
-    assert lane.groups[-1] == [LogEntry(DropRecord(2), None)]
+    assert lane.groups[-1] == [LogEntry(DropRecord(2), None), LogEntry(FilterRecord(1), None)]
+    assert lane.filter_count == 1
     lane.access(store())
     lane.access(load())
-    assert lane.groups[-1] == [LogEntry(FilterRecord(3), None), LogEntry(HitRecord(1), 6)]
+    assert lane.groups[-1] == [LogEntry(FilterRecord(2), None), LogEntry(HitRecord(1), 6)]
 
 
 def test_dropped_flag_on_filtered_access_is_ignored():
@@ -181,11 +182,16 @@ def test_disable_sends_counts_and_closes_word():
 
 
 def test_disable_cancels_waiting_restart():
-    lane = started()
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    lane.access(load(dropped=True))
+    lane.access(busy_store())
     lane.restart()
+    lane.access(load(dropped=True))
+    lane.access(busy_store())
     lane.configure(LaneConfig())
     lane.flush()
-    assert len(lane.records) == 2
+    assert lane.groups[1:] == [[LogEntry(DropRecord(1), None), LogEntry(FilterRecord(1), None)]]
+    assert lane.drops == 2
 
 
 def test_drop_count_at_maximum_is_exact():
@@ -229,6 +235,8 @@ def test_filter_count_overflow_behind_busy_skid_restarts():
     lane.access(load(dropped=True))
     for _ in range(COUNT_MAX + 1):
         lane.access(busy_store())
+    assert lane.restart_pending
+    assert (lane.drop_count, lane.filter_count) == (1, 0)
     lane.flush()
     assert lane.records[2:] == [RestartRecord(COUNT_MAX + 3)]
 
@@ -248,10 +256,12 @@ def test_long_filtered_run_sends_one_count_per_maximum():
 def test_count_at_maximum_leaves_with_pending_drops():
     lane = started(LaneConfig(enable=True, trace_stores=False))
     lane.access(load(dropped=True))
-    for _ in range(COUNT_MAX - 1):
+    for _ in range(COUNT_MAX):
         lane.access(busy_store())
     lane.access(store())
     assert lane.groups[-1] == [LogEntry(DropRecord(1), None), LogEntry(FilterRecord(COUNT_MAX), None)]
+    assert lane.filter_count == 1
+    assert not lane.restart_pending
 
 
 def test_held_maximum_leaves_when_skid_empties():
