@@ -193,7 +193,7 @@ A drop or filter record stands for the given number of accesses that came after 
 
 A restart record tells a decoder to clear its copy of the lane's table. Its access number is the number of the first access that is accounted for after it, as a hit, a miss, or one of the accesses of a drop or filter record. Records of accesses before that number never follow the restart. A restart record is never followed by a drop or filter record that counts accesses from before it. Counts still pending when a restart leaves are discarded, whatever its cause, and its access number accounts for their accesses. Two restart records may follow each other, for example when a sync word and an enable coincide.
 
-Counts are exact. A count is emitted before it passes 65535: a count that reaches 65535 is sent alone as soon as the skid is empty, and counting goes on from zero. When a further access would make a count pass 65535 before it can be emitted, the lane discards its pending counts and restarts instead, and the accesses up to the restart are accounted for by the restart's access number alone.
+Counts are exact. A count is emitted before it passes 65535: a count that reaches 65535 leaves from the next cycle on, with the first traced access that is accepted or alone as soon as the skid is empty, whichever comes first, and counting goes on from zero. When a further access would make a count pass 65535 before it can be emitted, the lane discards its pending counts and restarts instead, and the accesses up to the restart are accounted for by the restart's access number alone.
 
 Words
 ~~~~~

@@ -388,8 +388,8 @@ class Lane:
                 self._place(self._take_restart((number + 1) % NUMBER_MODULUS))
             return
 
-        # a pending drop count, or a filter count held at its maximum behind a
-        # busy skid, leaves with the filter count so far before this access is counted
+        # a pending drop count, or a filter count held at its maximum, leaves
+        # with the filter count so far before this access is counted
         if skid_empty and (self.drop_count or self.filter_count == COUNT_MAX):
             self._place(self._take_counts())
 
@@ -398,11 +398,10 @@ class Lane:
             self.filter_count = 0
             self._request_restart()
             return
+        # the filter count is held while filtered accesses keep arriving, and at
+        # its maximum until the next traced access, filtered access with the
+        # skid empty or cycle without an access
         self.filter_count += 1
-
-        # the filter count is held while filtered accesses keep arriving, unless it reaches its maximum
-        if skid_empty and self.filter_count == COUNT_MAX:
-            self._place(self._take_counts())
 
     # events
 

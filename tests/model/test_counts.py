@@ -230,6 +230,41 @@ def test_filter_count_at_maximum_is_exact():
     assert lane.records[2:] == [FilterRecord(COUNT_MAX), HitRecord(1)]
 
 
+def test_filter_count_at_maximum_leaves_with_next_traced_access():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    lane.access(load(data=0x1111111111111111))
+    assert (len(lane.words), len(lane.packer.open)) == (1, 19)
+    for _ in range(COUNT_MAX):
+        lane.access(store())
+    assert len(lane.groups) == 2
+    lane.access(load(data=0x2222222222222222))
+    assert [entry.record for entry in lane.groups[-1]][0] == FilterRecord(COUNT_MAX)
+    assert isinstance(lane.groups[-1][1].record, MissRecord)
+    # the group of 24 nibbles does not fit beside the open miss and starts the next word
+    assert len(lane.words) == 2
+    assert lane.packer.open[:5] == list(FilterRecord(COUNT_MAX).nibbles())
+
+
+def test_filter_count_at_maximum_leaves_alone_in_cycle_without_access():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    for _ in range(COUNT_MAX):
+        lane.access(store())
+    assert lane.filter_count == COUNT_MAX
+    assert len(lane.groups) == 1
+    lane.flush()
+    assert lane.groups[1:] == [[LogEntry(FilterRecord(COUNT_MAX), None)]]
+    assert lane.filter_count == 0
+
+
+def test_filter_count_at_maximum_leaves_alone_before_next_filtered_access():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    for _ in range(COUNT_MAX + 1):
+        lane.access(store())
+    assert lane.groups[1:] == [[LogEntry(FilterRecord(COUNT_MAX), None)]]
+    assert lane.filter_count == 1
+    assert not lane.restart_pending
+
+
 def test_filter_count_overflow_behind_busy_skid_restarts():
     lane = started(LaneConfig(enable=True, trace_stores=False))
     lane.access(load(dropped=True))
