@@ -45,7 +45,7 @@ The plan was reviewed before design work by working concrete cases through it, i
    * - L3
      - After a stall with drops the core retired no more traced accesses, so the pending drop count waited forever or was blamed on a later capture.
      - medium
-     - A pending count issues alone as a record-only slot once the skid is empty.
+     - A pending count issues alone as a record-only slot once the skid is empty and H can issue.
      - bench run ``stall`` (stall with drops, then no traced access)
    * - L4
      - A plain two-bit divider made ``quarter_clk`` rise on a falling ``half_clk`` edge, while ``-divide_by`` definitions timed quarter to half paths at 2,222 ps where they had 1,111 ps.

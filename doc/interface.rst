@@ -193,7 +193,7 @@ A drop or filter record stands for the given number of accesses that came after 
 
 A restart record tells a decoder to clear its copy of the lane's table. Its access number is the number of the first access that is accounted for after it, as a hit, a miss, or one of the accesses of a drop or filter record. Records of accesses before that number never follow the restart. A restart record is never followed by a drop or filter record that counts accesses from before it. Counts still pending when a restart leaves are discarded, whatever its cause, and its access number accounts for their accesses. Two restart records may follow each other, for example when a sync word and an enable coincide.
 
-Counts are exact. A count is emitted before it passes 65535: a count that reaches 65535 leaves from the next cycle on, with the first traced access that is accepted or alone as soon as the skid is empty, whichever comes first, and counting goes on from zero. When a further access would make a count pass 65535 before it can be emitted, the lane discards its pending counts and restarts instead, and the accesses up to the restart are accounted for by the restart's access number alone.
+Counts are exact. A count is emitted before it passes 65535: a count that reaches 65535 leaves from the next cycle on, with the first traced access that is accepted or alone as soon as the skid is empty and the dictionary can issue, whichever comes first, and counting goes on from zero. When a further access would make a count pass 65535 before it can be emitted, the lane discards its pending counts and restarts instead, and the accesses up to the restart are accounted for by the restart's access number alone.
 
 Words
 ~~~~~
@@ -231,11 +231,11 @@ Restart requests that arrive while a lane's restart still waits give one restart
 Flow control and drops
 ----------------------
 
-A lane looks up one traced access per ``core_clk`` cycle. Its records leave the lane at one per ``core_clk`` cycle, and the trace port moves one word per ``half_clk`` cycle while ``trace_ready`` is high. When the output cannot keep up, the lane's dictionary stops issuing, and the traced accesses that follow wait in the lane's skid buffer. The skid holds ``SKID_DEPTH`` accesses (1 in this build, set from the cell count of the first synthesis; 1 to 4 are accepted). While it is full, each further traced access is dropped and counted in the drop count, which is sent as record 4 with the next traced access or, without one, in the first cycle in which the skid is empty. A filter count is sent with the next traced access, with a drop count that is sent without an access, or alone in the first cycle in which no access is filtered and the skid is empty, so a long run of filtered accesses gives one record 5 per 65535 accesses, and one more for each drop count that leaves during the run, unless a restart discards the count (section Records). An access that is dropped never reaches the dictionary, so a decoder's table stays equal to the lane's.
+A lane looks up one traced access per ``core_clk`` cycle. Its records leave the lane at one per ``core_clk`` cycle, and the trace port moves one word per ``half_clk`` cycle while ``trace_ready`` is high. When the output cannot keep up, the lane's dictionary stops issuing, and the traced accesses that follow wait in the lane's skid buffer. The skid holds ``SKID_DEPTH`` accesses (1 in this build, set from the cell count of the first synthesis; 1 to 4 are accepted). While it is full, each further traced access is dropped and counted in the drop count, which is sent as record 4 with the next traced access or, without one, in the first cycle in which the skid is empty and the dictionary can issue. A filter count is sent with the next traced access, with a drop count that is sent without an access, or alone in the first cycle in which no access is filtered, the skid is empty and the dictionary can issue, or once it reaches 65535 (section Records), so a long run of filtered accesses gives one record 5 per 65535 accesses, and one more for each drop count that leaves during the run, unless a restart discards the count (section Records). An access that is dropped never reaches the dictionary, so a decoder's table stays equal to the lane's.
 
 While the output is stalled, a lane holds, beyond its skid: one word waiting for the arbiter, its open word, one group in the formatter and the groups of four accesses in its record queue. The output stage holds 130 words: 128 in the trace FIFO and two in the trace port registers.
 
-Tracing can be disabled while accesses wait in the skid. Each of them was traced when it was accepted, so it is still looked up in its turn and gives its hit or miss record, with the counts that were pending when it entered the skid. The drop count held at the disable stands for the traced accesses dropped after the last of them, and the filter count for the filtered accesses after it. Accesses accepted after the disable add to neither. Accesses dropped or filtered while a restart waits are counted in no record, also when a disable cancels that restart, so the counts held at such a disable stand only for accesses before the request. The held counts are sent without an access, as a group alone, in the first cycle in which the skid is empty, and the lane closes its open word only after that group. When the lane's tracing is enabled again before the held counts have left, for example while the output is still stalled, the accesses in the skid are still looked up ahead of the restart, but the held counts are discarded and the restart's access number accounts for the accesses that they stood for.
+Tracing can be disabled while accesses wait in the skid. Each of them was traced when it was accepted, so it is still looked up in its turn and gives its hit or miss record, with the counts that were pending when it entered the skid. The drop count held at the disable stands for the traced accesses dropped after the last of them, and the filter count for the filtered accesses after it. Accesses accepted after the disable add to neither. Accesses dropped or filtered while a restart waits are counted in no record, also when a disable cancels that restart, so the counts held at such a disable stand only for accesses before the request. The held counts are sent without an access, as a group alone, in the first cycle in which the skid is empty and the dictionary can issue, and the lane closes its open word only after that group. When the lane's tracing is enabled again before the held counts have left, for example while the output is still stalled, the accesses in the skid are still looked up ahead of the restart, but the held counts are discarded and the restart's access number accounts for the accesses that they stood for.
 
 Trace port
 ----------

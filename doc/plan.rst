@@ -111,7 +111,7 @@ where ``free_entries`` is four less the occupancy, taken from registers only. A 
 Skid and drops
 ~~~~~~~~~~~~~~
 
-When H cannot issue, slots leaving F wait in the skid buffer, in order. The skid holds ``SKID_DEPTH`` slots (1 in this build, 1 to 4 accepted). Once it is full, each further traced access is dropped at F and counted, so the table and a decoder's copy never diverge. A pending count rides with the next slot into the skid. When the skid is empty, no traced access arrives from F and H takes a slot, a pending drop count goes out at once in a record-only slot, with the filter count so far. A filter count without a drop count is held while filtered accesses keep arriving, so that a filtered stream does not send one record per access, and goes out alone in the first such cycle without a filtered access, or in the cycle after it reaches 65535, where a traced access of that cycle carries it instead. A slot enters H directly from F when the skid is empty and H takes it.
+When H cannot issue, slots leaving F wait in the skid buffer, in order. The skid holds ``SKID_DEPTH`` slots (1 in this build, 1 to 4 accepted). Once it is full, each further traced access is dropped at F and counted, so the table and a decoder's copy never diverge. A pending count rides with the next slot into the skid. When the skid is empty, no traced access arrives from F and H takes a slot, a pending drop count goes out at once in a record-only slot, with the filter count so far. A filter count without a drop count is held while filtered accesses keep arriving, so that a filtered stream does not send one record per access, and goes out alone in the first such cycle without a filtered access, or, once it has reached 65535, in the first such cycle after that, unless a traced access carries it first. A slot enters H directly from F when the skid is empty and H takes it.
 
 Formatter and packer
 ~~~~~~~~~~~~~~~~~~~~

@@ -290,7 +290,8 @@ class Access:
     data: int
     # lost at a full skid; has no effect on an access that is not traced
     dropped: bool = False
-    # the skid holds no slot in this access's cycle; read only for a filtered access
+    # the skid holds no slot and the dictionary can issue in this access's cycle;
+    # read only for a filtered access
     skid_empty: bool = True
 
     @property
@@ -381,8 +382,9 @@ class Lane:
         self.restart_pending = True
 
     def _filtered(self, number, skid_empty):
-        # a cycle with a filtered access and an empty skid is an idle issue slot
-        # for a waiting restart, which then accounts for this access by its number
+        # a cycle with a filtered access, an empty skid and a dictionary that can
+        # issue is an idle issue slot for a waiting restart, which then accounts
+        # for this access by its number
         if self.restart_pending:
             if skid_empty:
                 self._place(self._take_restart((number + 1) % NUMBER_MODULUS))
@@ -399,8 +401,7 @@ class Lane:
             self._request_restart()
             return
         # the filter count is held while filtered accesses keep arriving, and at
-        # its maximum until the next traced access, filtered access with the
-        # skid empty or cycle without an access
+        # its maximum until the next traced access, idle issue slot or flush
         self.filter_count += 1
 
     # events
@@ -447,7 +448,7 @@ class Lane:
         return number
 
     def flush(self):
-        """Cycle without an access and with the skid empty: a waiting restart or the counts go out alone."""
+        """Cycle without an access, with the skid empty and the dictionary able to issue: a waiting restart or the counts go out alone."""
         if not self.config.enable:
             return
 

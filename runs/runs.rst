@@ -241,4 +241,4 @@ Each row is one build of the whole design at full size. Slack is the worst at th
      - 70,939
      - 11,438
 
-Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst``, ``r03_groups_and_scan.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``, ``r06_handoff.rst``, ``r07_cluster_read.rst`` (the cluster's read of the views, on the layout of r06), ``r08_sampled_checks.rst`` (further draws of the DRC windows and the mutants), ``r09_release.rst`` (release 1.0), ``r10_restart_placement.rst`` (placed restarts in the ``sequences`` bench run, and every bench run at seeds 1 to 10), ``r11_bench_cases.rst`` (the disable with a full skid, the wide counters, the byte ranks and the bench's faults in sign-off), ``r12_drc_windows.rst`` (every DRC window of the released layout), ``r13_release.rst`` (release 1.1), ``r14_hold_study.rst`` (where release 1.1's hold cost comes from), ``r15_clock_trials.rst`` (the clock tree and hold repair trials), ``r16_clock_plan_layout.rst`` (the layout of the release 1.2 clock plan), ``r17_release.rst`` (the first release run of release 1.2), ``r18_release.rst`` (the second), ``r19_release.rst`` (the third, which signed it off), ``r20_view_study.rst`` (release 1.2's views against a flat read, with ``r20_view_study.txt``), ``r21_views.rst`` (the views of release 1.3, with ``r21_compare.txt``), ``r22_release.rst`` (the release run of release 1.3), ``r23_eco.rst`` (revision 2's ECO, with ``r23_route.png``) ``r24_release.rst`` (the release run of release 1.4, with ``r24_signoff.txt``) ``r25_interface_points.rst`` (when a filter count leaves and nine further points of the interface specification, with the reference model's two changes; no build) and ``r26_count_at_maximum.rst`` (when a count of 65535 leaves, with the reference model's change; no build).
+Records of the runs that decided something are beside this file: ``r01_size.rst``, ``r02_first_placement.rst``, ``r03_groups_and_scan.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``, ``r06_handoff.rst``, ``r07_cluster_read.rst`` (the cluster's read of the views, on the layout of r06), ``r08_sampled_checks.rst`` (further draws of the DRC windows and the mutants), ``r09_release.rst`` (release 1.0), ``r10_restart_placement.rst`` (placed restarts in the ``sequences`` bench run, and every bench run at seeds 1 to 10), ``r11_bench_cases.rst`` (the disable with a full skid, the wide counters, the byte ranks and the bench's faults in sign-off), ``r12_drc_windows.rst`` (every DRC window of the released layout), ``r13_release.rst`` (release 1.1), ``r14_hold_study.rst`` (where release 1.1's hold cost comes from), ``r15_clock_trials.rst`` (the clock tree and hold repair trials), ``r16_clock_plan_layout.rst`` (the layout of the release 1.2 clock plan), ``r17_release.rst`` (the first release run of release 1.2), ``r18_release.rst`` (the second), ``r19_release.rst`` (the third, which signed it off), ``r20_view_study.rst`` (release 1.2's views against a flat read, with ``r20_view_study.txt``), ``r21_views.rst`` (the views of release 1.3, with ``r21_compare.txt``), ``r22_release.rst`` (the release run of release 1.3), ``r23_eco.rst`` (revision 2's ECO, with ``r23_route.png``) ``r24_release.rst`` (the release run of release 1.4, with ``r24_signoff.txt``) ``r25_interface_points.rst`` (when a filter count leaves and nine further points of the interface specification, with the reference model's two changes; no build) ``r26_count_at_maximum.rst`` (when a count of 65535 leaves, with the reference model's change; no build) and ``r27_counts_wait_for_dictionary.rst`` (counts sent without an access wait for the dictionary as well as an empty skid, with the reference model's traffic; no build).

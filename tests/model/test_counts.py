@@ -336,3 +336,38 @@ def test_counters_wrap():
     lane.access(load())
     assert lane.traced == 0
     assert lane.hits == 1
+
+
+# While the output is stalled, the dictionary cannot issue, so the skid may be empty
+# and still no count leaves without an access: the caller marks filtered accesses
+# skid_empty=False and calls flush only once the dictionary can issue again.
+
+def test_stalled_dictionary_holds_count_at_maximum_until_overflow():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    for _ in range(COUNT_MAX + 1):
+        lane.access(busy_store())
+    lane.flush()
+    assert lane.groups[1:] == [[LogEntry(RestartRecord(COUNT_MAX + 2), COUNT_MAX + 2)]]
+
+
+def test_stalled_dictionary_joins_filter_runs_across_cycles_without_access():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    for _ in range(100):
+        lane.access(busy_store())
+    for _ in range(250):
+        lane.access(busy_store())
+    lane.flush()
+    assert lane.groups[1:] == [[LogEntry(FilterRecord(350), None)]]
+
+
+def test_stalled_dictionary_holds_drop_count_with_filter_runs():
+    lane = started(LaneConfig(enable=True, trace_stores=False))
+    lane.access(load(data=0x6))
+    for _ in range(5):
+        lane.access(load(dropped=True))
+    for _ in range(300):
+        lane.access(busy_store())
+    for _ in range(400):
+        lane.access(busy_store())
+    lane.flush()
+    assert lane.groups[2:] == [[LogEntry(DropRecord(5), None), LogEntry(FilterRecord(700), None)]]

@@ -45,7 +45,9 @@ def generate(seed, cycles, sync_interval=64, reconfigure=True):
                 # rest, and it empties when the stall ends
                 traced = lane.config.enable and lane.config.passes(access)
                 dropped = stalled[core] and traced and waiting[core] == SKID_DEPTH
-                access = replace(access, dropped=dropped, skid_empty=waiting[core] == 0)
+                # a filtered access is an idle issue slot only with the skid empty and
+                # the dictionary able to issue, so never while the lane is stalled
+                access = replace(access, dropped=dropped, skid_empty=not stalled[core] and waiting[core] == 0)
                 if stalled[core] and traced and not dropped:
                     waiting[core] += 1
                 instructions[core].append((access.pc, access.size))
